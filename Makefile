@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := prach
+BUILD_DIR ?= build/$(DESIGN)
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+IFFT_LANES ?= 2
+UTILIZATION ?= 46
+ASPECT ?= 4.5
+THREADS ?= 8
+SLANG_ARGS ?=
+export BUILD_DIR RTL_FILES IFFT_LANES UTILIZATION ASPECT THREADS SLANG_ARGS
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+LOG_DIR = $(BUILD_DIR)/logs
+
+SYNTH = $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN = $(BUILD_DIR)/2_floorplan.odb
+PDN = $(BUILD_DIR)/3_pdn.odb
+GLOBAL_PLACE = $(BUILD_DIR)/4_global_place.odb
+PLACE = $(BUILD_DIR)/5_place.odb
+
+.PHONY: all ci ci-flow synth floorplan pdn global-place place check-global check-floorplan \
+	check-floorplan-selftest signoff-early clean FORCE
+
+all: place
+
+# stage stamps
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only when that hash changes, so a stage
+# reruns when the content of its inputs changes, never for a new date alone.
+define stamp
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+COMMON = flow/common.tcl
+
+$(BUILD_DIR)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl $(COMMON),IFFT_LANES=$(IFFT_LANES) SLANG_ARGS=$(SLANG_ARGS))
+
+$(SYNTH): $(BUILD_DIR)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(BUILD_DIR)/reports/synth_units.txt
+
+$(BUILD_DIR)/floorplan.sha: $(SYNTH) FORCE
+	$(call stamp,$(SYNTH) flow/floorplan.tcl $(COMMON),UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT))
+
+$(FLOORPLAN): $(BUILD_DIR)/floorplan.sha
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@grep '^floorplan:' $(LOG_DIR)/floorplan.log
+
+$(BUILD_DIR)/pdn.sha: $(FLOORPLAN) FORCE
+	$(call stamp,$(FLOORPLAN) flow/pdn.tcl $(COMMON),)
+
+$(PDN): $(BUILD_DIR)/pdn.sha
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/global_place.sha: $(PDN) FORCE
+	$(call stamp,$(PDN) $(BUILD_DIR)/synchronizers.txt flow/global_place.tcl $(COMMON) constraints/func.sdc,)
+
+$(GLOBAL_PLACE): $(BUILD_DIR)/global_place.sha
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+	@cat $(BUILD_DIR)/reports/scan_chains.txt
+
+$(BUILD_DIR)/place.sha: $(GLOBAL_PLACE) FORCE
+	$(call stamp,$(GLOBAL_PLACE) flow/place.tcl flow/report_place.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)
+
+$(PLACE): $(BUILD_DIR)/place.sha
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,report_place_func,env MODE=func STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report_place.tcl)
+	$(call run_stage,report_place_shift,env MODE=shift STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report_place.tcl)
+	@cat $(BUILD_DIR)/reports/place_func.txt $(BUILD_DIR)/reports/place_shift.txt
+
+synth: $(SYNTH)
+floorplan: $(FLOORPLAN)
+pdn: $(PDN)
+global-place: $(GLOBAL_PLACE)
+place: $(PLACE)
+
+# checks on the placed design
+check-global: $(GLOBAL_PLACE)
+	$(call run_stage,check_global_func,env MODE=func $(OPENROAD) flow/check_global.tcl)
+	$(call run_stage,check_global_shift,env MODE=shift $(OPENROAD) flow/check_global.tcl)
+
+FLOORPLAN_CHECK_DB ?= $(GLOBAL_PLACE)
+
+check-floorplan: $(FLOORPLAN_CHECK_DB)
+	$(call run_stage,check_floorplan,env CHECK_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E '^(PASS|FAIL|check_floorplan)' $(LOG_DIR)/check_floorplan.log
+
+# The check must reject a copy of the design with one memory turned away from its channel.
+check-floorplan-selftest: $(GLOBAL_PLACE)
+	$(call run_stage,fault_flipped_macro,env FAULT_IN=$(GLOBAL_PLACE) FAULT_OUT=$(BUILD_DIR)/faults/flipped_macro.def \
+		$(OPENROAD) tests/faults/flipped_macro.tcl)
+	@if env CHECK_DB=$(BUILD_DIR)/faults/flipped_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOG_DIR)/check_floorplan_fault.log 2>&1; then \
+		echo "check_floorplan passed a flipped memory"; exit 1; \
+	fi
+	@grep -q '^FAIL: orientation' $(LOG_DIR)/check_floorplan_fault.log || \
+		{ tail -20 $(LOG_DIR)/check_floorplan_fault.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@grep '^FAIL' $(LOG_DIR)/check_floorplan_fault.log
+	@echo "check_floorplan rejects the flipped memory as expected"
+
+signoff-early: $(GLOBAL_PLACE)
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE)
+
+ci-flow: check-global check-floorplan check-floorplan-selftest
+
+ci: ci-flow signoff-early
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

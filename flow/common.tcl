@@ -1,0 +1,98 @@
+set design prach
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# signal routing layers; M8 and M9 carry only power
+set min_signal_layer M2
+set max_signal_layer M7
+
+# memories
+set macro_masters {fakeram_256x128 fakeram7_256x256 fakeram7_64x28}
+
+# cells that no stage may use
+# DFFHQx4 has no scan twin, and the weak xp cells crowd the pin access.
+set dont_use_cells {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# liberty by corner and threshold
+proc cell_libs {corner vt} {
+    global lib_dir
+    set files {}
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+        lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    return $files
+}
+
+proc macro_libs {} {
+    global lib_dir macro_masters
+    set files {}
+    foreach master $macro_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    return $files
+}
+
+proc read_physical {} {
+    global lef_dir macro_masters
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+    foreach master $macro_masters {
+        read_lef $lef_dir/$master.lef
+    }
+}
+
+# slow corner for setup, fast corner for hold
+# The memories have only a typical view, so it stands in at both corners.
+proc read_timing_libs {} {
+    define_corners slow fast
+    foreach corner {slow fast} tag {SS FF} {
+        foreach vt {L SL} {
+            foreach file [cell_libs $tag $vt] {
+                read_liberty -corner $corner $file
+            }
+        }
+        foreach file [macro_libs] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+proc set_parasitics_model {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # clock wires run on M5, not at the platform's 51 ohm/um average
+    set_wire_rc -clock -layer M5
+    # the platform leaves the power layers without resistance
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc load_stage {odb} {
+    global threads dont_use_cells
+    set_thread_count $threads
+    read_db $odb
+    read_timing_libs
+    set_dont_use $dont_use_cells
+    set_parasitics_model
+}
+
+# OpenSTA passes no edge through an ICG whose SE is held at 1, which leaves every gated register of the shift
+# mode unclocked. The flow holds SE at 0 instead, so that the gated chains are timed and repaired as in sign-off.
+proc read_mode {mode} {
+    read_sdc constraints/$mode.sdc
+    if {$mode eq "shift"} {
+        set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+        if {[llength $gates]} {
+            suppress_message STA 1521
+            set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+        }
+    }
+}

@@ -1,0 +1,20 @@
+source flow/common.tcl
+
+load_stage $build_dir/4_global_place.odb
+read_mode func
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+estimate_parasitics -placement
+
+# ports and electrical rules
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup at the slow corner
+# Hold waits for the clock tree, since the memory clocks are meant to run early and meet their 50 ps by skew.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement
+
+write_db $build_dir/5_place.odb
