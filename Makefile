@@ -22,9 +22,10 @@ FLOORPLAN = $(BUILD_DIR)/2_floorplan.odb
 PDN = $(BUILD_DIR)/3_pdn.odb
 GLOBAL_PLACE = $(BUILD_DIR)/4_global_place.odb
 PLACE = $(BUILD_DIR)/5_place.odb
+CTS = $(BUILD_DIR)/6_cts.odb
 
-.PHONY: all ci ci-flow synth floorplan pdn global-place place check-global check-floorplan \
-	check-floorplan-selftest signoff-early clean FORCE
+.PHONY: all ci ci-flow synth floorplan pdn global-place place cts check-global check-floorplan \
+	check-floorplan-selftest signoff-early signoff-bench clean FORCE
 
 all: place
 
@@ -75,19 +76,30 @@ $(GLOBAL_PLACE): $(BUILD_DIR)/global_place.sha
 	@cat $(BUILD_DIR)/reports/scan_chains.txt
 
 $(BUILD_DIR)/place.sha: $(GLOBAL_PLACE) FORCE
-	$(call stamp,$(GLOBAL_PLACE) flow/place.tcl flow/report_place.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)
+	$(call stamp,$(GLOBAL_PLACE) flow/place.tcl flow/report.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)
 
 $(PLACE): $(BUILD_DIR)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
-	$(call run_stage,report_place_func,env MODE=func STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report_place.tcl)
-	$(call run_stage,report_place_shift,env MODE=shift STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report_place.tcl)
+	$(call run_stage,report_place_func,env MODE=func STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report.tcl)
+	$(call run_stage,report_place_shift,env MODE=shift STAGE=place REPORT_DB=5_place.odb $(OPENROAD) flow/report.tcl)
 	@cat $(BUILD_DIR)/reports/place_func.txt $(BUILD_DIR)/reports/place_shift.txt
+
+$(BUILD_DIR)/cts.sha: $(PLACE) FORCE
+	$(call stamp,$(PLACE) flow/cts.tcl flow/report.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)
+
+$(CTS): $(BUILD_DIR)/cts.sha
+	$(call run_stage,cts_func,env MODE=func $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts_shift,env MODE=shift $(OPENROAD) flow/cts.tcl)
+	$(call run_stage,report_cts_func,env MODE=func STAGE=cts REPORT_DB=6_cts.odb $(OPENROAD) flow/report.tcl)
+	$(call run_stage,report_cts_shift,env MODE=shift STAGE=cts REPORT_DB=6_cts.odb $(OPENROAD) flow/report.tcl)
+	@cat $(BUILD_DIR)/reports/cts_memories.txt $(BUILD_DIR)/reports/cts_func.txt $(BUILD_DIR)/reports/cts_shift.txt
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 pdn: $(PDN)
 global-place: $(GLOBAL_PLACE)
 place: $(PLACE)
+cts: $(CTS)
 
 # checks on the placed design
 check-global: $(GLOBAL_PLACE)
@@ -116,9 +128,12 @@ check-floorplan-selftest: $(GLOBAL_PLACE)
 signoff-early: $(GLOBAL_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE)
 
+signoff-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
 ci-flow: check-global check-floorplan check-floorplan-selftest
 
-ci: ci-flow signoff-early
+ci: signoff-bench ci-flow signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)

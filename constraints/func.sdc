@@ -74,8 +74,16 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # scan ports
 # scan_out follows the last register of its chain in functional operation too, so both scan ports keep a budget,
-# the one of the subcarrier stream.
-set_input_delay {*}$core -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# the one of the port group that shares the chain's clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 400 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 400 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]

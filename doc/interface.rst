@@ -133,7 +133,7 @@ Subcarrier stream
 
 A repeat is a sequence of groups, one for each occasion and polarization in the order (0, 0), (0, 1), (1, 0), (1, 1), where each pair is (occasion, polarization). With one occasion configured only the first two groups are sent. A group is 139 beats, subcarriers 0 to 138 in order. Every beat of a repeat carries the same ``sc_repeat`` and ``sc_beam``, and ``sc_occasion`` and ``sc_polarization`` of its group. A sweep is the sequence of repeats 0 to N-1, where N is the configured repeat count.
 
-The ingest holds the expected tags of the next beat. A beat whose tags differ from them is a tag error, and the sweep in progress, if any, is abandoned (see :ref:`abandon`). After a tag error the ingest discards beats until a group start tagged repeat 0, occasion 0 and polarization 0, where a group start is a beat whose (repeat, occasion, polarization, beam) differs from that of the beat before it. A beat that causes a tag error and is itself tagged repeat 0, occasion 0 and polarization 0 starts a new sweep at once. This covers a sweep whose last repeats are missing.
+The ingest holds the expected tags of the next beat. A beat whose tags differ from them is a tag error, and the sweep in progress, if any, is abandoned (see the specification, section Abandoned sweeps). A beat that causes a tag error and is itself tagged repeat 0, occasion 0 and polarization 0 starts a new sweep at once, which covers a sweep whose last repeats are missing. After any other tag error the ingest discards beats up to the next beat tagged repeat 0, occasion 0 and polarization 0, which starts a new sweep.
 
 Beats are accepted at up to one per clock cycle. ``sc_ready`` is low while the core is in reset, during the clear pass after reset, until the core has received its configuration after reset, and while the input buffer is full. The input buffer fills while the ingest waits for a free symbol bank (at the first beat of a repeat that is kept) or a free sweep slot (at the first beat of a sweep).
 
@@ -248,7 +248,7 @@ A node handles every beat in the same way whatever came before it:
 * A request with a non-zero hop count leaves with the hop count decremented and everything else unchanged.
 * A request with hop count 0 is taken. It leaves as its reply, with hop count 0 and the address of the request.
 
-Each beat that arrives leaves exactly two ``ring_clk`` cycles later: a beat sampled at edge n is driven on ``ring_out_valid`` and ``ring_out_data`` from edge n+2. ``ring_out_data`` is 0 when ``ring_out_valid`` is 0. The fabric can send a beat in every cycle. Because a reply is never taken by another node, a read of the k-th node in a chain uses hop count k-1, and its reply passes through the nodes after it.
+Each beat that arrives leaves exactly two ``ring_clk`` cycles later: a beat sampled at edge n is driven on ``ring_out_valid`` and ``ring_out_data`` from edge n+2. ``ring_out_data`` is 0 when ``ring_out_valid`` is 0, except between the assertion of ``ring_rst_n`` and the next edge of ``ring_clk``, where it is undefined. The fabric can send a beat in every cycle. Because a reply is never taken by another node, a read of the k-th node in a chain uses hop count k-1, and its reply passes through the nodes after it.
 
 Registers
 ~~~~~~~~~
@@ -370,7 +370,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 A core reset alone discards every sweep in flight and every report not yet taken. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls, before the next edge of ``clk``. After the reset the core clears both best banks (64 cycles) and asks the ring node for the configuration. ``sc_ready`` rises once both are done, and the first sweep after it uses the last set committed on the ring before the request, with its tag. The status counters restart from 0. The ring node and its registers are not affected.
 
-A ring reset alone returns every ring register to its reset value and drops beats in the node. ``ring_out_valid`` falls when ``ring_rst_n`` falls. When the reset ends, the ring node sends its reset configuration (tag 0) to the core, and sweeps whose first beat is taken after the core has copied it use that configuration. Sweeps in flight keep theirs. Core traffic goes on throughout.
+A ring reset alone returns every ring register to its reset value and drops beats in the node. ``ring_out_valid`` falls when ``ring_rst_n`` falls. When the reset ends, the ring node sends its reset configuration (tag 0) to the core, or the newly committed set if ``COMMIT`` is written before that transfer starts, and sweeps whose first beat is taken after the core has copied it use that configuration. Sweeps in flight keep theirs. Core traffic goes on throughout.
 
 Test ports
 ----------

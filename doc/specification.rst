@@ -141,8 +141,6 @@ Best entries and reports
 
 Best bank o holds the entry of preamble n at word n: valid in bit 27, beam in 26:24, timing offset t in 23:16, metric in 15:0. Every entry is invalid at the start of each sweep. After the last selection of a sweep, the reporter reads the entries of each configured occasion in preamble order, sends a detection report for each valid one, writes each entry back as 0, and ends the occasion with an end-of-occasion report. The report formats are in the interface document.
 
-.. _abandon:
-
 Abandoned sweeps
 ~~~~~~~~~~~~~~~~
 
@@ -166,7 +164,7 @@ The sequencer runs one job at a time, in the order the ingest queued them. The j
 * report a sweep, then release its slot,
 * clear the best banks, then release the slot of an abandoned sweep.
 
-The next beam's first correlation therefore waits until the selector has released the profile banks. The dropped first repeat of every beam leaves a correlation slot free, and selection reads each of the 16 profiles twice, 32 reads for the sum and 256 in bin order for the windows. With both banks read at once that is 8 x 288 = 2,304 cycles, well inside one repeat period. A slow report stream stalls selection, then correlation, and finally ``sc_ready``.
+The next beam's first correlation therefore waits until the selector has released the profile banks. The dropped first repeat of every beam leaves a correlation slot free, and selection reads each of the 16 profiles twice, 32 reads for the sum and 256 in bin order for the windows. With both banks read at once that is 8 x 288 = 2,304 read cycles, and 2,384 cycles with the pipeline of each root slot. With one-bin windows (W = 1) the scan runs at half rate, so that the single-port best bank has a read and a write cycle for every result, and a selection of 8 roots takes 4,432 cycles. Both fit in a repeat period. A slow report stream stalls selection, then correlation, and finally ``sc_ready``.
 
 Two sweeps can be in flight, one being correlated and the one before it being selected or reported, so the ingest holds two sweep slots, each with its own copy of the configuration. A new sweep's first beat waits while both are in use.
 

@@ -304,7 +304,6 @@ class Block:
     def reset(self):
         self.sweep = None
         self.discarding = False
-        self.previous = None
         self.finished = []
         self.abandoned = 0
         self.correlations = 0
@@ -316,14 +315,12 @@ class Block:
         self.discarding = False
 
     def feed(self, data, occasion, polarization, repeat, beam):
-        tags = (repeat, occasion, polarization, beam)
-        group_start = tags != self.previous
-        self.previous = tags
         self.beats += 1
         sweep_start = (repeat, occasion, polarization) == (0, 0, 0)
 
+        # idle or discarding, the next beat tagged (0, 0, 0) starts a sweep
         if self.sweep is None:
-            if sweep_start and (group_start or not self.discarding):
+            if sweep_start:
                 self._start(beam)
             else:
                 self.discarding = True

@@ -47,6 +47,27 @@ module prach (
         .reset(ring_rst)
     );
 
+    // port gates
+    // sc_ready and rpt_valid leave on opposite edges, far from the core reset tree, so each
+    // gate has its own synchronizer beside its port. The registers behind both gates are still
+    // held low by the core reset when a gate releases.
+    wire stream_rst;
+    wire report_rst;
+
+    prach_reset_sync u_reset_sync_stream (
+        .clk(clk),
+        .reset_n(rst_n),
+        .test_mode(test_mode),
+        .reset(stream_rst)
+    );
+
+    prach_reset_sync u_reset_sync_report (
+        .clk(clk),
+        .reset_n(rst_n),
+        .test_mode(test_mode),
+        .reset(report_rst)
+    );
+
     // ring node and configuration transfer
     wire        ring_out_valid_q;
     wire [3:0]  staged_repeats;
@@ -511,7 +532,7 @@ module prach (
         .rpt_data(rpt_data)
     );
 
-    // best banks, owned by the selector during a selection job; the
+    // best banks, owned by the selector during a selection job, and the
     // reporter writes only zeros
     prach_sram_64x28 u_best_bank_0 (
         .clk(clk),
@@ -533,8 +554,8 @@ module prach (
 
     // the three handshake outputs fall with the reset input, before the
     // next clock edge can complete a transfer into logic held in reset
-    assign sc_ready = sc_ready_q & ~rst;
-    assign rpt_valid = rpt_valid_q & ~rst;
+    assign sc_ready = sc_ready_q & ~stream_rst;
+    assign rpt_valid = rpt_valid_q & ~report_rst;
     assign ring_out_valid = ring_out_valid_q & ~ring_rst;
 
     assign scan_out = 16'd0;

@@ -43,13 +43,13 @@ module prach_combiner (
   wire [4:0] word = {group[0], group[1], group[2], group[3], group[4]};
 
   // the two bins of one cycle are a + 32t and a + 32(t + 4), with t = bitrev3(2 phase)
-  reg [27:0] collect [0:7];
+  reg [27:0] gathered [0:7];
   wire [1:0] slot_low = {phase[0], phase[1]};
 
   always @(posedge clk) begin
     if (power_valid) begin
-      collect[{1'b0, slot_low}] <= power_data[27:0];
-      collect[{1'b1, slot_low}] <= power_data[55:28];
+      gathered[{1'b0, slot_low}] <= power_data[27:0];
+      gathered[{1'b1, slot_low}] <= power_data[55:28];
     end
   end
 
@@ -70,8 +70,8 @@ module prach_combiner (
   reg [1:0] sum_end;
   reg       write_busy;
 
-  wire issue = power_valid && phase == 2'd1;
-  wire issue_read = issue && !power_tag[1];
+  wire word_start = power_valid && phase == 2'd1;
+  wire read_request = word_start && !power_tag[1];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -90,10 +90,10 @@ module prach_combiner (
       capture_end <= 2'd0;
       sum_end <= 2'd0;
     end else begin
-      read_valid <= issue;
+      read_valid <= word_start;
       capture_valid <= read_valid;
       sum_valid <= capture_valid;
-      if (issue) begin
+      if (word_start) begin
         read_bank <= power_tag[5];
         read_addr <= {power_tag[4:2], word};
         read_write_only <= power_tag[1];
@@ -121,15 +121,15 @@ module prach_combiner (
       write_busy <= 1'b0;
     end else begin
       write_busy <= sum_valid;
-      profile_ce_0 <= (issue_read && !power_tag[5]) || (sum_valid && !sum_bank);
+      profile_ce_0 <= (read_request && !power_tag[5]) || (sum_valid && !sum_bank);
       profile_we_0 <= sum_valid && !sum_bank;
-      profile_ce_1 <= (issue_read && power_tag[5]) || (sum_valid && sum_bank);
+      profile_ce_1 <= (read_request && power_tag[5]) || (sum_valid && sum_bank);
       profile_we_1 <= sum_valid && sum_bank;
-      if (issue_read && !power_tag[5])
+      if (read_request && !power_tag[5])
         profile_addr_0 <= {power_tag[4:2], word};
       else if (sum_valid && !sum_bank)
         profile_addr_0 <= sum_addr;
-      if (issue_read && power_tag[5])
+      if (read_request && power_tag[5])
         profile_addr_1 <= {power_tag[4:2], word};
       else if (sum_valid && sum_bank)
         profile_addr_1 <= sum_addr;
@@ -150,7 +150,7 @@ module prach_combiner (
 
   generate
     for (bin = 0; bin < 8; bin = bin + 1) begin : accumulate
-      wire [32:0] sum = stored[32*bin +: 32] + collect[bin];
+      wire [32:0] sum = stored[32*bin +: 32] + gathered[bin];
 
       always @(posedge clk) begin
         if (sum_valid)

@@ -54,7 +54,7 @@ module prach_complex_multiplier #(
   endfunction
 
   // booth digit of y[2k+1:2k-1] times x, as inverted magnitude bits and a carry-in
-  function [DATA_WIDTH+1:0] booth_row;
+  function automatic [DATA_WIDTH+1:0] booth_row;
     input [DATA_WIDTH-1:0] x;
     input [2:0] bits;
     input negate;
@@ -72,7 +72,7 @@ module prach_complex_multiplier #(
     end
   endfunction
 
-  function [SUM_WIDTH-1:0] spread;
+  function automatic [SUM_WIDTH-1:0] spread;
     input [DIGITS-1:0] bits;
     integer digit;
     begin

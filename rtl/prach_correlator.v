@@ -35,6 +35,8 @@ module prach_correlator #(
     output wire         busy
 );
 
+  // A frame is fed on steps 0 to 127. The next job's side words and first word are read on
+  // steps 118 to 120 and 125 of the frame before it, so that jobs can follow back to back.
   localparam [6:0] LAST_STEP = 7'd127;
   localparam [6:0] COMMIT_STEP = 7'd117;
   localparam [6:0] SIDE_STEP = 7'd118;
@@ -44,7 +46,7 @@ module prach_correlator #(
   localparam [5:0] SIDE_WORD = 6'd32;
 
   // word 35 g of the bank is the first of group g
-  function [7:0] group_base;
+  function automatic [7:0] group_base;
     input [1:0] group;
     begin
       case (group)
@@ -156,9 +158,9 @@ module prach_correlator #(
       symbol_bank <= 1'b0;
       symbol_addr <= 8'd0;
       main_in_flight <= 1'b0;
-      side_in_flight <= 2'd0;
+      side_in_flight <= 2'd3;
       main_capture <= 1'b0;
-      side_capture <= 2'd0;
+      side_capture <= 2'd3;
     end else begin
       symbol_ce <= main_read || side_read || first_read;
       if (main_read) begin

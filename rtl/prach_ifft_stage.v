@@ -27,17 +27,16 @@ module prach_ifft_stage #(
   localparam PRODUCT_ROUND = EVEN ? 1536 : 512;
   localparam PRODUCT_WIDTH = 28 - PRODUCT_SHIFT;
 
-  function [14:0] saturate;
+  localparam signed [17:0] HIGH = (18'sd1 <<< (LIMIT - 1)) - 18'sd1;
+  localparam signed [17:0] LOW = -(18'sd1 <<< (LIMIT - 1));
+
+  function automatic [14:0] saturate;
     input signed [17:0] value;
-    reg signed [17:0] high;
-    reg signed [17:0] low;
     begin
-      high = (18'sd1 <<< (LIMIT - 1)) - 18'sd1;
-      low = -(18'sd1 <<< (LIMIT - 1));
-      if (value > high)
-        saturate = high[14:0];
-      else if (value < low)
-        saturate = low[14:0];
+      if (value > HIGH)
+        saturate = HIGH[14:0];
+      else if (value < LOW)
+        saturate = LOW[14:0];
       else
         saturate = value[14:0];
     end
@@ -262,7 +261,7 @@ module prach_ifft_stage #(
       wire signed [16:0] difference_i = quarter_turn ? q_reverse : i_minus;
       wire signed [16:0] difference_q = quarter_turn ? i_minus : q_minus;
 
-      // the twiddle is 1 or j here, so the product is exact and (x + 1) >> 1 is the only rounding
+      // the twiddle is 1 or j here, so the product is exact
       always @(posedge clk) begin
         upper_i <= EVEN ? (sum_i >>> 1) : sum_i;
         upper_q <= EVEN ? (sum_q >>> 1) : sum_q;

@@ -146,6 +146,7 @@ module prach_ingest (
     wire free_bank = bank_busy[0];
     wire free_slot = slot_busy[0];
     wire target_bank = kept_start ? free_bank : repeat_bank;
+    wire stall = ((end_push | select_push) & ~queue_space) | (kept_start & ~bank_available);
 
     reg start_sweep;
     reg enter_discard;
@@ -182,13 +183,10 @@ module prach_ingest (
                         pop = 1'b1;
                 end
                 default: begin
-                    if (!tags_match)
+                    if (!tags_match) begin
                         abandon = queue_space;
-                    else if ((end_push || select_push) && !queue_space)
-                        take = 1'b0;
-                    else if (kept_start && !bank_available)
-                        take = 1'b0;
-                    else begin
+                    end
+                    else if (!stall) begin
                         take = 1'b1;
                         pop = 1'b1;
                     end
@@ -326,9 +324,21 @@ module prach_ingest (
     reg  [7:0]   write_address;
     reg  [127:0] write_data;
 
+    // one enable per lane, because a variable part-select on the left-hand side
+    // is written back by Yosys as a negative-offset select that simulators read differently
+    wire [2:0] pack_lane;
+
+    assign pack_lane[0] = writing & ~word_done & (subcarrier[1:0] == 2'd0);
+    assign pack_lane[1] = writing & ~word_done & (subcarrier[1:0] == 2'd1);
+    assign pack_lane[2] = writing & ~word_done & (subcarrier[1:0] == 2'd2);
+
     always @(posedge clk) begin
-        if (writing && !word_done)
-            pack[subcarrier[1:0] * 32 +: 32] <= head_data;
+        if (pack_lane[0])
+            pack[31:0] <= head_data;
+        if (pack_lane[1])
+            pack[63:32] <= head_data;
+        if (pack_lane[2])
+            pack[95:64] <= head_data;
     end
 
     always @(posedge clk) begin

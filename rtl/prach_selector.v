@@ -82,6 +82,8 @@ module prach_selector (
     reg       window_full;
     reg       pace;
 
+    // windows of one bin are scanned at half rate, so that window results
+    // stay two cycles apart for the best-entry update
     wire bin_issue = (phase == PHASE_WINDOW) & ((cs_size != 8'd0) | pace);
     wire sum_issue = phase == PHASE_SUM;
     wire window_last = offset == cs_size;

@@ -81,10 +81,11 @@ module prach_sequencer (
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;
     reg [3:0] count;
-    reg       pop;
+    reg [2:0] state;
 
     wire [9:0] head = queue[read_pointer];
     wire       head_valid = count != 4'd0;
+    wire       pop = (state == STATE_IDLE) & head_valid;
     wire [3:0] count_next = count + {3'd0, queue_push} - {3'd0, pop};
 
     always @(posedge clk) begin
@@ -124,7 +125,6 @@ module prach_sequencer (
     wire [2:0]   entry_roots = entry_config[7:5];
     wire [63:0]  entry_root_indices = entry_config[95:32];
 
-    reg  [2:0]  state;
     reg         occasion;
     reg         polarization;
     reg  [2:0]  root_slot;
@@ -133,10 +133,6 @@ module prach_sequencer (
     wire job_accepted = job_valid & job_ready;
     wire last_root = root_slot == entry_roots;
     wire last_job = last_root & polarization & (occasion == entry_two_occasions);
-
-    always @(*) begin
-        pop = (state == STATE_IDLE) & head_valid;
-    end
 
     always @(posedge clk) begin
         if (pop) begin

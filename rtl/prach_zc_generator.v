@@ -12,9 +12,10 @@ module prach_zc_generator (
   // q(128) = 55 u and u (128 + 1) = 129 u, both modulo 139
   localparam [7:0] LANE1_PHASE = 8'd55;
   localparam [7:0] LANE1_STEP = 8'd129;
-  localparam [3:0] LANE1_LENGTH = 4'd11;
+  localparam [7:0] LANE0_LENGTH = 8'd128;
+  localparam [7:0] LANE1_LENGTH = 8'd11;
 
-  function [7:0] add_mod;
+  function automatic [7:0] add_mod;
     input [7:0] a;
     input [7:0] b;
     reg [8:0] sum;
@@ -24,7 +25,7 @@ module prach_zc_generator (
     end
   endfunction
 
-  function [7:0] double_add_mod;
+  function automatic [7:0] double_add_mod;
     input [7:0] accumulator;
     input [7:0] addend;
     reg [9:0] sum;
@@ -85,7 +86,7 @@ module prach_zc_generator (
   reg [7:0] phase1;
   reg [7:0] step1;
   reg [7:0] job_root;
-  reg [3:0] lane1_count;
+  reg [7:0] count;
 
   always @(posedge clk) begin
     if (load) begin
@@ -94,7 +95,7 @@ module prach_zc_generator (
       phase1 <= lane1_phase;
       step1 <= lane1_step;
       job_root <= root;
-    end else begin
+    end else if (count != LANE0_LENGTH) begin
       phase0 <= add_mod(phase0, step0);
       step0 <= add_mod(step0, job_root);
       phase1 <= add_mod(phase1, step1);
@@ -102,14 +103,14 @@ module prach_zc_generator (
     end
   end
 
-  // lane 1 carries subcarriers 128 to 138 only, so its root is zero afterwards
+  // the recursion holds once all 128 values of lane 0 are out
   always @(posedge clk) begin
     if (rst)
-      lane1_count <= LANE1_LENGTH;
+      count <= LANE0_LENGTH;
     else if (load)
-      lane1_count <= 4'd0;
-    else if (lane1_count != LANE1_LENGTH)
-      lane1_count <= lane1_count + 4'd1;
+      count <= 8'd0;
+    else if (count != LANE0_LENGTH)
+      count <= count + 8'd1;
   end
 
   wire signed [11:0] cosine0;
@@ -129,12 +130,13 @@ module prach_zc_generator (
       .sine(sine1)
   );
 
+  // lane 1 carries subcarriers 128 to 138 only, so its root is zero afterwards
   always @(posedge clk) begin
     root_lane0 <= {cosine0, sine0};
-    if (lane1_count == LANE1_LENGTH)
-      root_lane1 <= 24'd0;
-    else
+    if (count < LANE1_LENGTH)
       root_lane1 <= {cosine1, sine1};
+    else
+      root_lane1 <= 24'd0;
   end
 
 endmodule

@@ -198,6 +198,7 @@ module prach_tb;
     longint      commit_ring_cycle [0:MAX_COMMITS-1];
     int          commits = 0;
     int          known_commit = 0;
+    int          status_floor = 0;
     int          next_tag = 1;
     logic [31:0] staged [0:6];
 
@@ -246,6 +247,7 @@ module prach_tb;
     typedef struct packed {
         logic        valid;
         logic        maybe;
+        logic        status;
         logic [47:0] data;
         logic [47:0] mask;
         logic [11:0] seq;
@@ -289,6 +291,7 @@ module prach_tb;
         logic [31:0] data = beat[31:0];
         e.valid = 1;
         e.maybe = maybe;
+        e.status = 0;
         e.seq = seq;
         e.mask = '1;
         if (command[3])
@@ -310,8 +313,10 @@ module prach_tb;
             // status copies and the transfer flags are checked by the task that reads them
             if (address == COMMIT)
                 e.mask[9:8] = 2'b00;
-            else if (address == STATUS)
+            else if (address == STATUS) begin
                 e.mask[31:0] = 32'h0000FE00;
+                e.status = 1;
+            end
             else if (address > STATUS)
                 e.mask[31:0] = 32'h0;
         end
@@ -340,12 +345,17 @@ module prach_tb;
                 ring_reply[due.seq] = ring_out_data;
                 ring_state[due.seq] = 1;
                 ring_beats_checked++;
-                if (ring_out_data[47:44] == READ_REPLY && ring_out_data[39:32] == STATUS) begin
+                // snapshots arrive in order, and the core never goes back to an older configuration
+                if (due.status) begin
                     int found;
                     last_status = ring_out_data[31:0];
                     if (ring_out_data[8]) begin
-                        found = find_commit(ring_out_data[7:0], $realtime, known_commit);
-                        if (found >= 0)
+                        found = find_commit(ring_out_data[7:0], $realtime, status_floor);
+                        if (found < 0)
+                            fail($sformatf("STATUS %h shows a configuration older than commit %0d (tag %0d)",
+                                           ring_out_data[31:0], status_floor, commit_tag[status_floor]));
+                        status_floor = found;
+                        if (found > known_commit)
                             known_commit = found;
                     end
                 end
@@ -716,6 +726,7 @@ module prach_tb;
     int          rx_tag = 0;
     int          rx_content = 0;
     bit          rpt_hold = 0;
+    logic [15:0] contents_seen = '0;
     logic [63:0] rpt_held;
 
     always @(posedge clk) begin
@@ -768,6 +779,7 @@ module prach_tb;
             rx_content = commit_content[found];
             if (rx_content < 0 || index_word(r, rx_content, 0) == NONE)
                 fail($sformatf("record %0d: tag %0d carries content %0d, which the sweep may not use", r, rx_tag, rx_content));
+            contents_seen[rx_content] = 1'b1;
             rx_base = index_word(r, rx_content, 0);
             rx_count = index_word(r, rx_content, 1);
             if (variant_count(r) > 1) begin
@@ -828,6 +840,7 @@ module prach_tb;
     task automatic core_reset(input int cycles);
         @(posedge clk);
         #(clk_period * ($urandom_range(90, 5) / 100.0));
+        status_burst(40);
         core_reset_now(cycles);
     endtask
 
@@ -864,6 +877,13 @@ module prach_tb;
         ring_send({READ, 4'h1, ROOTS_LOW, 32'h0}, seq);
     endtask
 
+    // back-to-back STATUS reads, checked by the ring checker as they return
+    task automatic status_burst(input int count);
+        logic [11:0] seq;
+        for (int k = 0; k < count; k++)
+            ring_send({READ, 4'h0, STATUS, 32'h0}, seq);
+    endtask
+
     task automatic ring_reset(input int cycles);
         @(posedge ring_clk);
         #(ring_period * ($urandom_range(90, 5) / 100.0));
@@ -890,7 +910,8 @@ module prach_tb;
             fail($sformatf("CORRELATIONS %0d, expected %0d", correlations, exp_correlations));
         if (gaps != exp_gaps[31:0])
             fail($sformatf("CORRELATION_GAPS %0d, expected %0d", gaps, exp_gaps));
-        if (cycles > 128 * gaps || cycles < 64 * gaps)
+        // correlations of one repeat follow back to back, 256 / IFFT_LANES cycles apart (two or four lanes)
+        if (cycles != 128 * gaps && cycles != 64 * gaps)
             fail($sformatf("CORRELATION_CYCLES %0d for %0d gaps", cycles, gaps));
         if (exact_cycles) begin
             if (gaps == 0)
@@ -941,7 +962,8 @@ module prach_tb;
         wait_clk(2000);
         if (rpt_valid)
             fail("a report beyond the expected ones");
-        $display("%0d reports, %0d beats, %0d ring beats checked", received, beats_taken, ring_beats_checked);
+        $display("%0d reports, %0d beats, %0d ring beats checked, %0d commits, contents used %b",
+                 received, beats_taken, ring_beats_checked, commits, contents_seen);
         finished = 1;
         $display("BENCH PASS");
         $finish;
@@ -1029,8 +1051,9 @@ module prach_tb;
             fail($sformatf("ID %h", value));
 
         // errors: read-only, unmapped, unknown commands
+        // tags from 0xC0 up stay clear of the ones that commit_tag_now hands out
         for (int address = 0; address < 256; address += (address < 32 ? 1 : 37)) begin
-            ring_access(WRITE, 4'h0, address, $urandom, reply, outcome);
+            ring_access(WRITE, 4'h0, address, $urandom | 32'hC0, reply, outcome);
             ring_access(READ, 4'h0, address, 32'h0, reply, outcome);
         end
         for (int command = 0; command < 8; command++)
@@ -1119,8 +1142,12 @@ module prach_tb;
                 ring_read(STATUS, value);
             end
             else begin
+                int content;
+                do
+                    content = $urandom_range(high, low);
+                while (content == content_of_staged());
                 wait_no_pending();
-                stage($urandom_range(high, low), $urandom_range(1));
+                stage(content, $urandom_range(1));
                 commit_tag_now(tag);
             end
         end
@@ -1134,7 +1161,7 @@ module prach_tb;
     endtask
 
     task automatic test_commits();
-        int split = 10;
+        int split = 14;
         bit cut;
         pace = PACE_RANDOM;
         ready_mode = READY_RANDOM;

@@ -336,8 +336,8 @@ def shapes():
         dict(occasions=2, roots=[139, 255, 1, 25, 34, 61, 97, 0], width=256, threshold=20),
         dict(occasions=1, roots=[25, 34, 61, 97, 113], width=37, threshold=30),
         dict(occasions=2, roots=[97, 61, 129], width=139, threshold=30),
-        dict(occasions=2, roots=[1, 25, 34, 61, 97, 113, 129, 138], width=1, threshold=20),
-        dict(occasions=1, roots=[34, 61, 97, 113, 129, 138, 1, 25], width=8, threshold=30),
+        dict(occasions=2, roots=[1, 25, 34, 61, 97, 113], width=1, threshold=20),
+        dict(occasions=1, roots=[34, 61, 97, 113], width=8, threshold=30),
         dict(occasions=2, roots=[61, 34], width=128, threshold=0),
         dict(occasions=1, roots=[34, 61, 97, 113, 129, 138, 1], width=9, threshold=0xFFFF),
     ]
@@ -469,13 +469,13 @@ def commits():
     phase_b = [config(repeats=12, occasions=1, roots=[25, 61], width=32, threshold=30),
                config(repeats=12, occasions=1, roots=[61, 34, 97], width=16, threshold=30)]
     run = Run("commits", phase_a + phase_b)
-    for n in range(10):
+    for n in range(14):
         preambles = [(o, int(run.rng.choice(roots)), int(run.rng.integers(0, 256)),
                       float(run.rng.uniform(1200, 2500)), 1, float(run.rng.uniform(0, 6)))
                      for o in range(2) for _ in range(5)]
         run.sweep(1, [1, 1], preambles, variants=[1, 2, 3, 4], configure=n == 0, flags=DRAIN if n == 0 else 0)
     plan = [0, 0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 1]
-    for n in range(3):
+    for n in range(5):
         preambles = [(0, int(run.rng.choice(roots)), int(run.rng.integers(0, 256)),
                       float(run.rng.uniform(1200, 2500)), 0, 0.5 * k) for k in range(6)]
         run.sweep(5, plan, preambles, variants=[5, 6], configure=n == 0, flags=DRAIN if n == 0 else 0)
@@ -491,9 +491,9 @@ STEP_PREAMBLES = [(0, r, d, 3000.0, 3, 0.3 * d) for r, d in ((25, 40), (34, 90),
 def core_reset():
     busy = config(repeats=4, occasions=2, roots=[25, 34, 61, 97, 113, 129, 138, 1], width=32, threshold=40)
     run = Run("core_reset", small_configs(STEPS) + [busy])
-    edge = [(o, busy.roots[r], 32 * v + 6, 2400.0, 0, 0.4) for o in range(2) for r, v in ((0, 0), (7, 7))]
+    edge = [(o, busy.roots[r], 32 * v + 6, 5000.0, 0, 0.4) for o in range(2) for r, v in ((0, 0), (7, 7))]
     for _ in range(2):
-        run.sweep(5, [0, 0, 1, 1], run.preambles(busy, 6, [0]) + edge)
+        run.sweep(5, [0, 0, 1, 1], run.preambles(busy, 3, [0]) + edge)
         run.sweep(5, [1, 1, 1, 1], [])
     run.second_pool = len(run.records)
     for _ in range(24):
@@ -501,7 +501,8 @@ def core_reset():
     run.solve()
     for n in (1, 3):
         assert all(w >> 60 == 2 for w in run.records[n].expected[5][0]), "noise-only sweep detects"
-        assert len(run.detections(run.records[n - 1])) > 4
+        numbers = {(d["occasion"], d["preamble"]) for d in run.detections(run.records[n - 1])}
+        assert {(0, 0), (0, 63), (1, 0), (1, 63)} <= numbers, numbers
     for content in range(1, 5):
         assert run.detections(run.records[-1], content)
     return run

@@ -181,6 +181,7 @@ module config_sync_tb;
 
     task automatic ring_access(input [3:0] command, input [7:0] address, input [31:0] value, output [31:0] result);
         int wait_cycles;
+        reg [47:0] reply;
         @(negedge ring_clk);
         replies.delete();
         in_valid <= 1'b1;
@@ -197,7 +198,8 @@ module config_sync_tb;
             result = 32'hX;
         end
         else begin
-            result = replies[0][31:0];
+            reply = replies[0];
+            result = reply[31:0];
         end
     endtask
 
@@ -210,9 +212,13 @@ module config_sync_tb;
         ring_access(4'h2, address, value, value);
     endtask
 
-    // configuration helpers
+    // configuration tasks
     function automatic [103:0] make_config(input [7:0] tag, input [31:0] seed);
-        return {tag, seed ^ 32'h13572468, seed * 7, seed[15:0] + 16'd3, seed[23:16], seed[10:8], seed[4], seed[3:0]};
+        reg [31:0] scaled;
+        reg [15:0] offset;
+        scaled = seed * 7;
+        offset = seed[15:0] + 16'd3;
+        return {tag, seed ^ 32'h13572468, scaled, offset, seed[23:16], seed[10:8], seed[4], seed[3:0]};
     endfunction
 
     task automatic stage(input [103:0] value);
@@ -263,6 +269,7 @@ module config_sync_tb;
     endtask
 
     reg [31:0]  value;
+    reg [47:0]  commit_reply;
     reg [103:0] committed;
     int         takes_before;
 
@@ -313,7 +320,8 @@ module config_sync_tb;
         @(negedge ring_clk);
         in_valid <= 1'b0;
         repeat (3) @(negedge ring_clk);
-        if (replies.size() < 2 || replies[1][9:8] === 2'b00)
+        commit_reply = replies.size() < 2 ? 48'd0 : replies[1];
+        if (commit_reply[9:8] === 2'b00)
             fail("neither PENDING nor BUSY set right after a commit");
         ring_read(8'h06, value);
         if (value[8] !== 1'b1 || value[7:0] !== 8'h23)

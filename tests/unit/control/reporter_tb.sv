@@ -48,6 +48,7 @@ module reporter_tb;
     prach_sram_64x28 u_best_1 (.clk(clk), .ce(best_ce[1]), .we(best_we[1]), .addr(best_addr[1]), .wdata(28'd0), .rdata(best_rdata[1]));
 
     int errors = 0;
+    int reports = 0;
 
     task automatic fail(input string message);
         if (errors < 20)
@@ -91,7 +92,9 @@ module reporter_tb;
     task automatic fill(input int density);
         for (int o = 0; o < 2; o++)
             for (int n = 0; n < 64; n++) begin
-                best[o][n] = {$urandom_range(0, 99) < density, 27'($urandom)};
+                reg [26:0] fields;
+                fields = $urandom;
+                best[o][n] = {$urandom_range(0, 99) < density, fields};
                 if (o == 0)
                     u_best_0.u_macro.memory[n] = best[o][n];
                 else
@@ -99,20 +102,28 @@ module reporter_tb;
             end
     endtask
 
+    reg [63:0] expected [$];
+
     task automatic run_report(input [7:0] tag, input int occasions, input int density, input int mode);
-        reg [63:0] expected [$];
         int count;
+        reg occasion;
+        reg [5:0] preamble;
+        reg [6:0] detections;
         int cycles;
         int done_pulses;
         fill(density);
+        expected.delete();
         for (int o = 0; o < occasions; o++) begin
             count = 0;
+            occasion = o;
             for (int n = 0; n < 64; n++)
                 if (best[o][n][27]) begin
-                    expected.push_back({4'h1, tag, 3'd0, 1'(o), 2'd0, 6'(n), 1'b0, best[o][n][26:24], 4'd0, best[o][n][23:16], 8'd0, best[o][n][15:0]});
+                    preamble = n;
+                    expected.push_back({4'h1, tag, 3'd0, occasion, 2'd0, preamble, 1'b0, best[o][n][26:24], 4'd0, best[o][n][23:16], 8'd0, best[o][n][15:0]});
                     count++;
                 end
-            expected.push_back({4'h2, tag, 3'd0, 1'(o), 41'd0, 7'(count)});
+            detections = count;
+            expected.push_back({4'h2, tag, 3'd0, occasion, 41'd0, detections});
         end
         stall_mode = mode;
         received.delete();
@@ -179,7 +190,6 @@ module reporter_tb;
             fail("clear sent a report");
     endtask
 
-    int reports = 0;
 
     initial begin
         repeat (10) @(negedge clk);

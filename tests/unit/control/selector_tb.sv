@@ -58,6 +58,8 @@ module selector_tb;
     prach_sram_64x28 u_best_1 (.clk(clk), .ce(best_ce[1]), .we(best_we[1]), .addr(best_addr[1]), .wdata(best_wdata[1]), .rdata(best_rdata[1]));
 
     int errors = 0;
+    int jobs = 0;
+    int total_cycles = 0;
 
     task automatic fail(input string message);
         if (errors < 20)
@@ -205,8 +207,6 @@ module selector_tb;
             fail("memory access while the selector is idle");
     end
 
-    int jobs = 0;
-    int total_cycles = 0;
 
     initial begin
         int widths [0:11];

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Unit benches of the correlation datapath, checked bit by bit against model/prach_model.py.
 
-    python3 tests/unit/datapath/run.py [ifft] [datapath] [--seed N]
+    python3 tests/unit/datapath/run.py [ifft] [datapath] [--seed N] [--netlist]
+
+With --netlist the datapath bench runs on netlists that Yosys synthesizes from each unit.
 """
 
 import argparse
@@ -49,6 +51,33 @@ def build(name, top, sources):
     if result.returncode != 0:
         raise RuntimeError(f"{name}: build failed, see {log}")
     return work
+
+
+UNITS = ["prach_zc_generator", "prach_correlator", "prach_ifft", "prach_power", "prach_combiner"]
+
+
+def synthesize(work):
+    """Generic-cell netlists of the datapath units, with the clock gate cell kept as a black box."""
+    sources = " ".join(str(ROOT / "rtl" / name) for name in DATAPATH_RTL + ["prach_clock_gate.v"])
+    netlists = []
+    for unit in UNITS:
+        netlist = work / f"{unit}.netlist.v"
+        script = (f"read_verilog -lib {ROOT / 'tb' / 'models' / 'asap7_cells.v'}\n"
+                  f"read_slang {sources} --top {unit}\n"
+                  f"synth -flatten -top {unit}\n"
+                  f"check -assert\n"
+                  f"write_verilog -noattr {netlist}\n")
+        (work / f"{unit}.ys").write_text(script)
+        with open(work / f"{unit}.yosys.log", "w") as handle:
+            result = subprocess.run(["yosys", "-q", str(work / f"{unit}.ys")], stdout=handle,
+                                    stderr=subprocess.STDOUT)
+        log = work / f"{unit}.yosys.log"
+        if result.returncode != 0:
+            raise RuntimeError(f"{unit}: synthesis failed, see {log}")
+        if "warning" in log.read_text().lower():
+            raise RuntimeError(f"{unit}: synthesis warnings, see {log}")
+        netlists.append(netlist)
+    return netlists
 
 
 def simulate(work, arguments):
@@ -156,17 +185,14 @@ def run_ifft(seed):
         expected = model.ifft_stages(spectrum)
         for stage in range(1, 9):
             words = stages[stage][number * 128:(number + 1) * 128]
-            for cycle, (indices, lanes) in enumerate(zip(stage_order(stage), words)):
-                for index, word in zip(indices, lanes):
-                    got = unpack(word, 15)
-                    if got != expected[stage][index]:
-                        check.expect(f"frame {number} stage {stage} x({index})", got, expected[stage][index])
-                        break
-                else:
-                    continue
-                break
-            else:
-                check.checked += 1
+            got = {}
+            for indices, pair in zip(stage_order(stage), words):
+                for index, word in zip(indices, pair):
+                    got[index] = unpack(word, 15)
+            wrong = [index for index in sorted(got) if got[index] != expected[stage][index]]
+            first = wrong[0] if wrong else 0
+            check.expect(f"frame {number} stage {stage} x({first}) of {len(wrong)} wrong",
+                         got.get(first), expected[stage][first])
 
     bins = [line.split() for line in (work / "bins.txt").read_text().splitlines()]
     check.expect("output count", len(bins), len(frames) * 128)
@@ -220,7 +246,7 @@ def repeat_jobs(bank, roots, write_only, occasions, generator, waits):
     return jobs
 
 
-def run_datapath(seed):
+def run_datapath(seed, netlist=False):
     generator = random.Random(seed + 100)
     kinds = [["random", "full", "preamble", "random"], ["full", "preamble", "random", "full"]]
     groups = [[random_samples(generator, kind) for kind in bank] for bank in kinds]
@@ -237,8 +263,15 @@ def run_datapath(seed):
     jobs += [dict(bank=1, group=3, slot=7, root=139, write_only=0, last=0, wait=0),
              dict(bank=1, group=2, slot=7, root=generator.randrange(256), write_only=0, last=1, wait=0)]
 
-    work = build("datapath", "datapath_tb", [ROOT / "rtl" / name for name in DATAPATH_RTL]
-                 + [HERE / "prach_clock_gate.v", HERE / "bank_model.v", HERE / "datapath_tb.sv"])
+    bench = [HERE / "bank_model.v", HERE / "datapath_tb.sv"]
+    if netlist:
+        name = "datapath_netlist"
+        (OUT / name).mkdir(parents=True, exist_ok=True)
+        sources = synthesize(OUT / name) + [ROOT / "tb" / "models" / "asap7_cells.v"]
+    else:
+        name = "datapath"
+        sources = [ROOT / "rtl" / source for source in DATAPATH_RTL] + [HERE / "prach_clock_gate.v"]
+    work = build(name, "datapath_tb", sources + bench)
     files = {}
     for bank in range(2):
         files[f"symbol{bank}"] = work / f"symbol{bank}.hex"
@@ -257,7 +290,7 @@ def run_datapath(seed):
         kind, *fields = line.split()
         events.setdefault(kind, []).append(fields)
 
-    check = Checker("datapath")
+    check = Checker(name)
     frames = len(jobs)
     for kind in ("root", "sample", "bin", "power"):
         check.expect(f"{kind} count", len(events.get(kind, [])), frames * 128)
@@ -377,11 +410,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("benches", nargs="*", default=["ifft", "datapath"])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--netlist", action="store_true")
     arguments = parser.parse_args()
     passed = failed = 0
     for bench in arguments.benches:
         try:
-            ok = {"ifft": run_ifft, "datapath": run_datapath}[bench](arguments.seed)
+            if bench == "datapath":
+                ok = run_datapath(arguments.seed, arguments.netlist)
+            else:
+                ok = run_ifft(arguments.seed)
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"{bench}: FAIL ({error})")
             ok = False

@@ -44,6 +44,7 @@ read_slang $files --top $top
 hierarchy -check -top $top
 synth -flatten $booth -run :fine -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
 synth -top $top $booth -run fine: -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
+check -assert
 opt -purge
 $adder_map
 techmap

@@ -3,6 +3,9 @@ source flow/common.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 load_stage $build_dir/$::env(REPORT_DB)
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_mode $mode
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 estimate_parasitics -placement
@@ -69,6 +72,10 @@ if {$mode eq "func"} {
         if {[regexp {^(BUF|HB)} $master]} {
             incr buffers
         }
+    }
+    if {$stage ne "place"} {
+        report_clock_skew -setup -scenes slow -digits 1 > $report_dir/${stage}_func_skew.txt
+        report_clock_latency -scenes slow -digits 1 > $report_dir/${stage}_func_latency.txt
     }
     puts $summary [format "utilization %.2f %%  cells %d  buffers %d  SLVT %d (%.1f %%)" \
         [expr {100.0 * $used / (double([$core dx]) * [$core dy])}] $cells $buffers $slvt [expr {100.0 * $slvt / $cells}]]
