@@ -126,14 +126,14 @@ Ports
      - both
      - Scan chain outputs. Driven low in the RTL. The flow connects them when it stitches the chains.
 
-A transfer on a valid/ready stream takes place at a rising edge of ``clk`` at which both valid and ready are 1. A source must hold valid and the payload until the transfer. The block never makes ``sc_ready`` depend on ``sc_valid`` in the same cycle, and never withdraws ``rpt_valid`` or changes ``rpt_data`` before the transfer, except by a core reset.
+A transfer on a valid/ready stream takes place at a rising edge of ``clk`` at which both valid and ready are 1. A source must hold valid and the payload until the transfer. The block never makes ``sc_ready`` depend on ``sc_valid`` in the same cycle, and never withdraws ``rpt_valid`` or changes ``rpt_data`` before the transfer, except by a core reset. After a transfer ``rpt_data`` keeps the last report until the next one is offered, and it is 0 after a core reset.
 
 Subcarrier stream
 -----------------
 
 A repeat is a sequence of groups, one for each occasion and polarization in the order (0, 0), (0, 1), (1, 0), (1, 1), where each pair is (occasion, polarization). With one occasion configured only the first two groups are sent. A group is 139 beats, subcarriers 0 to 138 in order. Every beat of a repeat carries the same ``sc_repeat`` and ``sc_beam``, and ``sc_occasion`` and ``sc_polarization`` of its group. A sweep is the sequence of repeats 0 to N-1, where N is the configured repeat count.
 
-The ingest holds the expected tags of the next beat. A beat whose tags differ from them is a tag error, and the sweep in progress, if any, is abandoned (see the specification, section Abandoned sweeps). A beat that causes a tag error and is itself tagged repeat 0, occasion 0 and polarization 0 starts a new sweep at once, which covers a sweep whose last repeats are missing. After any other tag error the ingest discards beats up to the next beat tagged repeat 0, occasion 0 and polarization 0, which starts a new sweep.
+The ingest holds the expected tags of the next beat. A beat whose tags differ from them is a tag error, and the sweep in progress, if any, is abandoned (see the specification, section Abandoned sweeps). A beat that causes a tag error and is itself tagged repeat 0, occasion 0 and polarization 0 starts a new sweep at once, which covers a sweep whose last repeats are missing. After any other tag error the ingest discards beats up to the next beat tagged repeat 0, occasion 0 and polarization 0, which starts a new sweep. A beat that arrives while no sweep is in progress and is not tagged repeat 0, occasion 0 and polarization 0 is discarded in the same way, and since no sweep is abandoned it is not counted in ``ABANDONED``.
 
 Beats are accepted at up to one per clock cycle. ``sc_ready`` is low while the core is in reset, during the clear pass after reset, until the core has received its configuration after reset, and while the input buffer is full. The input buffer fills while the ingest waits for a free symbol bank (at the first beat of a repeat that is kept) or a free sweep slot (at the first beat of a sweep).
 
@@ -242,7 +242,7 @@ Ring beat
      - error reply
      - Reply to a taken request with an unknown command, an unmapped address, or a write to a read-only register. Data is 0.
 
-A node handles every beat in the same way whatever came before it:
+A node handles beats in the order they arrive, so a read that follows a write to the same register returns the new value. It handles every beat in the same way whatever came before it:
 
 * A beat with command bit 3 set is a reply and leaves unchanged.
 * A request with a non-zero hop count leaves with the hop count decremented and everything else unchanged.
@@ -303,7 +303,7 @@ Configuration registers are staged in the ring node. A write changes only the st
      - ``STATUS``
      - RO
      - 0
-     - ``CORE_TAG`` [7:0]: tag of the configuration the core holds. ``CONFIGURED`` [8]: the core holds a configuration. ``SWEEPS`` [23:16]: sweeps reported since core reset, modulo 256. ``ABANDONED`` [31:24]: sweeps abandoned since core reset, modulo 256.
+     - ``CORE_TAG`` [7:0]: tag of the configuration the core holds, 0 while ``CONFIGURED`` is 0. ``CONFIGURED`` [8]: the core holds a configuration. ``SWEEPS`` [23:16]: sweeps reported since core reset, modulo 256. ``ABANDONED`` [31:24]: sweeps abandoned since core reset, modulo 256.
    * - 0x11
      - ``CORRELATIONS``
      - RO
