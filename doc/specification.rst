@@ -252,6 +252,79 @@ The outline is a 4.5:1 rectangle with long edges east-west, in a slot between th
 
 The plan's core is derived from its cell estimate: about 7,500 um\ :sup:`2` of standard cells with scan flip-flops and 8,571 um\ :sup:`2` of macros (two of 16.72 x 84, two of 33.25 x 84 and two of 14.63 x 6) give 16,071 um\ :sup:`2`, which at 46 % needs a core of about 35,000 um\ :sup:`2`, or 400 x 89 um at 4.5:1. The 256x128 and 256x256 macros are 84 um tall, have their pins on M4 along one long edge, and stand upright over the full core height, so they block M1 to M4 across it. Signals cross them on M6, with M5 and M7 for the vertical part. Every macro faces its pins towards the logic that uses it, and keeps a 2 um row keep-out, which leaves 16 um of rows in the symbol channel and 22 um in the profile channel, both wide enough for tap cells. At RTL freeze the outline is derived again from the measured cell area, and the columns scale with it.
 
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis at two lanes gave far more cells than the plan's estimate of 51,300, so two lanes, the smallest count the architecture allows, are kept. The outline follows the measured area. The figures below come from run 2 in ``runs/``. Areas count each flip-flop at the size of the scan flip-flop that replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Plan estimate (cells)
+   * - IFFT
+     - 46,670
+     - 9,410
+     - 23,000
+   * - root generator and correlator
+     - 13,470
+     - 939
+     - 5,000
+   * - selector
+     - 9,924
+     - 1,929
+     - 3,500
+   * - combiner and power
+     - 15,162
+     - 1,250
+     - 3,500
+   * - ingest, sequencer, reporter
+     - 6,299
+     - 1,263
+     - 2,800
+   * - ring node and configuration transfer
+     - 3,432
+     - 727
+     - 3,000
+   * - top, reset synchronizers
+     - 478
+     - 5
+     -
+   * - total
+     - 95,435
+     - 15,523
+     - 51,300
+
+The plan's estimate counted one inverter per flip-flop separately, so its rows are not directly comparable, but the multipliers (Booth radix-4 with a carry-save tree, about 1,200 cells each for 16 x 12 bits), the squarers and the 256-bit read registers of the selector and combiner account for most of the excess. The standard cells take 13,258 um\ :sup:`2` with scan flip-flops, the macros 8,571 um\ :sup:`2` and the taps 164 um\ :sup:`2`. At 46 % utilization that needs a core of 47,809 um\ :sup:`2`. With the core margin of 1.08 um on each side and the 4.5:1 ratio, the die is 469.37 x 104.49 um and the core 467.21 x 102.33 um, so the 84 um macros leave 18.3 um of rows above them. The logic columns keep the plan's proportions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - x (um)
+     - Content
+   * - 1.08 to 23.11
+     - Ring node, ring registers, reset synchronizers
+   * - 23.11 to 39.83
+     - Symbol bank 0, pins east
+   * - 39.83 to 64.31
+     - Symbol channel
+   * - 64.31 to 81.03
+     - Symbol bank 1, pins west
+   * - 81.03 to 326.51
+     - Root generator, correlator, IFFT, power unit
+   * - 326.51 to 359.76
+     - Profile bank 0, pins east
+   * - 359.76 to 391.59
+     - Profile channel
+   * - 391.59 to 424.84
+     - Profile bank 1, pins west
+   * - 424.84 to 468.29
+     - Selector back end, best banks, reporter
+
 Pins: the subcarrier stream on the south edge under the symbol channel; reports and ring output on the east edge; ring input on the west edge; clock, reset and test pins on the north edge, test pins above their chains. Signals are routed on M1 to M7. M8 and M9 carry only power.
 
 Power grid

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, in mode ``func``, with 5 % OCV, 10 % on the memories and the specification's uncertainties. Placed timing uses estimated wires. A record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 12 9 9 10 8 7 10 14
+
+   * - Run
+     - Source
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - working tree before a710a02
+     - detailed placement
+     - -86.5
+     - -86.5
+     - -10.7
+     - not run
+     - not run
+     - 12,758
+     - ``01_first_synthesis.rst``
+   * - 2
+     - working tree before 3c5a7bd
+     - detailed placement
+     - -86.3
+     - -86.3
+     - -11.4
+     - not run
+     - not run
+     - 12,007
+     - ``02_reset_port_path.rst``
