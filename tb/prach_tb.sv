@@ -178,7 +178,7 @@ module prach_tb;
         if (judge && mid_taken && rst_n && !core_reset_event) begin
             if (sc_ready !== mid_sc_ready)
                 fail("sc_ready changed within a cycle");
-            if (rpt_valid !== mid_rpt_valid || (rpt_valid && rpt_data !== mid_rpt_data))
+            if (rpt_valid !== mid_rpt_valid || rpt_data !== mid_rpt_data)
                 fail("rpt_valid or rpt_data changed within a cycle");
         end
         mid_taken = 0;
@@ -349,6 +349,8 @@ module prach_tb;
                 if (due.status) begin
                     int found;
                     last_status = ring_out_data[31:0];
+                    if (!ring_out_data[8] && ring_out_data[7:0] != 8'h0)
+                        fail($sformatf("STATUS %h: CORE_TAG %0d while CONFIGURED is 0", ring_out_data[31:0], ring_out_data[7:0]));
                     if (ring_out_data[8]) begin
                         found = find_commit(ring_out_data[7:0], $realtime, status_floor);
                         if (found < 0)
@@ -798,6 +800,25 @@ module prach_tb;
         end
     endfunction
 
+    // between reports rpt_data keeps the last one taken, and 0 from a core reset on
+    logic [63:0] rpt_last = '0;
+    longint      rpt_last_cycle = 0;
+
+    always @(negedge rst_n) begin
+        rpt_last = '0;
+        rpt_last_cycle = -1;
+    end
+
+    always @(posedge clk) begin
+        if (judge && rst_n && !finished && rpt_valid === 1'b0 && rpt_data !== rpt_last)
+            fail($sformatf("rpt_data %h with no report offered, expected %h (%s)", rpt_data, rpt_last,
+                           rpt_last_cycle < 0 ? "0 after core reset" : $sformatf("report taken at cycle %0d", rpt_last_cycle)));
+        if (judge && rst_n && rpt_valid === 1'b1 && rpt_ready) begin
+            rpt_last = rpt_data;
+            rpt_last_cycle = cycle;
+        end
+    end
+
     always @(posedge clk) begin
         if (judge && rst_n && !finished) begin
             if (rpt_hold && (rpt_valid !== 1'b1 || rpt_data !== rpt_held))
@@ -1049,6 +1070,25 @@ module prach_tb;
         ring_read(ID, value);
         if (value != ID_VALUE)
             fail($sformatf("ID %h", value));
+
+        // a read right behind a write to the same register returns the new value
+        for (int round = 0; round < 4; round++) begin
+            logic [11:0] write_seq [SWEEP:COMMIT];
+            logic [11:0] read_seq [SWEEP:COMMIT];
+            logic [31:0] written [SWEEP:COMMIT];
+            for (int address = SWEEP; address <= COMMIT; address++) begin
+                written[address] = address == COMMIT ? 32'hC0 | $urandom_range(63) : $urandom;
+                ring_send({WRITE, 4'h0, 8'(address), written[address]}, write_seq[address]);
+                ring_send({READ, 4'h0, 8'(address), 32'h0}, read_seq[address]);
+            end
+            while (ring_state[read_seq[COMMIT]] == 0)
+                @(posedge ring_clk);
+            for (int address = SWEEP; address <= COMMIT; address++)
+                if (ring_state[read_seq[address]] != 1
+                    || (ring_reply[read_seq[address]][31:0] & field_mask(address)) != (written[address] & field_mask(address)))
+                    fail($sformatf("read of %h behind its write: wrote %h, read %h", address, written[address],
+                                   ring_reply[read_seq[address]][31:0]));
+        end
 
         // errors: read-only, unmapped, unknown commands
         // tags from 0xC0 up stay clear of the ones that commit_tag_now hands out

@@ -318,7 +318,10 @@ def beams():
                Entry(3, 2, first, 22), Entry(4, 1, first, 55), Entry(5, 1, first, 66)]
     equal = run.add(entries, 1, [5], configure=5)
 
+    weaker = weaker_intervals(run)
+    assert len(run.contents) <= CONTENTS
     run.solve()
+    check_weaker(run, weaker)
     detections = run.detections(winners)
     for found in detections:
         for p in preambles:
@@ -355,6 +358,7 @@ def shapes():
     run.contents.append(loud)
     preambles = [(o, 25 if o == 0 else 34, d, 30000.0, 0, 0.4 * d) for o in range(2) for d in (9, 77, 150)]
     run.sweep(len(run.contents) - 1, [0, 0, 0], preambles, shift=2, configure=True)
+    rounding_records(run)
     assert len(run.contents) <= CONTENTS
     run.solve()
     return run
@@ -400,6 +404,113 @@ def edges():
     return run
 
 
+def booth_bit(value, coefficient):
+    """Bit 1 of the radix-4 Booth row of value times the lowest digit of coefficient."""
+    one = coefficient & 1
+    two = (coefficient >> 1) & 1 & ~coefficient & 1
+    magnitude = ((value >> 1) & 1) if one else ((value & 1) if two else 0)
+    return magnitude ^ ((coefficient >> 1) & 1)
+
+
+def rounding_spectrum(rng, limit):
+    """Stage-1 inputs whose rotated Q part lies just below a rounding step.
+
+    Butterfly j gets a difference d = X(j) with d_I s(j) + d_Q c(j) at 510 or 511 modulo 1024, so an
+    error of 2 in a partial product moves the rounded result. X(128) to X(138) stay 0, so d is X(j)."""
+    twiddles = pm.twiddle_table()
+    spectrum = [(0, 0)] * pm.SUBCARRIERS
+    for j in range(1, 128):
+        c, s = twiddles[j]
+        good = [(a, b) for a in range(-limit, limit + 1) for b in range(-limit, limit + 1)
+                if (a * s + b * c) % 1024 in (510, 511) and booth_bit(b & 0xFFFF, c & 0xFFF) == 0]
+        if good:
+            spectrum[j] = good[int(rng.integers(len(good)))]
+    return spectrum
+
+
+def samples_for(spectrum, u):
+    """Subcarriers that the correlator turns into exactly this spectrum under root u."""
+    table = pm.zc_conj_table(u)
+    found = []
+    for k in range(pm.SUBCARRIERS):
+        c, s = table[k]
+        z = complex(*spectrum[k]) * 16384 / complex(c, s)
+        near = [(int(round(z.real)) + a, int(round(z.imag)) + b) for a in range(-3, 4) for b in range(-3, 4)]
+        exact = [(i, q) for i, q in near if ((i * c - q * s + 8192) >> 14, (i * s + q * c + 8192) >> 14) == spectrum[k]]
+        assert exact, (k, spectrum[k])
+        found.append(exact[0])
+    return found
+
+
+def interval_metrics(run, record, first, last):
+    """Metric of every (occasion, preamble) above threshold from repeats first to last alone."""
+    config = run.contents[record.variants[0]]
+    repeats = []
+    for entry in record.entries[first:last + 1]:
+        beats = entry.beats(record.occasions, run.samples)
+        groups = [[] for _ in range(2 * record.occasions)]
+        for data, occasion, polarization, _, _ in beats:
+            i, q = signed16(data >> 16), signed16(data)
+            groups[2 * occasion + polarization].append((i, q))
+        repeats.append(groups)
+    beams = [0] * len(repeats)
+    found = {}
+    for word in pm.sweep_reports(config, beams, repeats):
+        d = pm.decode_report(word)
+        if d["kind"] == 1:
+            found[(d["occasion"], d["preamble"])] = d["metric"]
+    return found
+
+
+def weaker_intervals(run):
+    """A weaker later interval never replaces a held entry, in both occasions and at several widths.
+
+    Each double sweep follows a single-occasion sweep, and holds a loud preamble at bin 0 of root
+    slot 0 in occasion 1, which dominates the first profile word of that occasion."""
+    records = []
+    for width, threshold in ((1, 3), (5, 6), (32, 12), (64, 12)):
+        single = config(repeats=2, occasions=1, roots=[97], width=width, threshold=threshold)
+        double = config(repeats=4, occasions=2, roots=[61, 34, 113], width=width, threshold=threshold)
+        run.contents += [single, double]
+        run.sweep(len(run.contents) - 2, [4, 4], run.preambles(single, 4, [4]), configure=True)
+        scene = run.preambles(double, 6, [2]) + [(1, 61, 0, 9000.0, 2, 0.3)]
+        near = run.block(scene, 2, 2)
+        far = run.block(scene, 3, 2)
+        entries = [Entry(0, 2, near, run.seed(), 6), Entry(1, 2, near, run.seed(), 6),
+                   Entry(2, 5, far, run.seed(), 4), Entry(3, 5, far, run.seed(), 4)]
+        records.append(run.add(entries, 2, [len(run.contents) - 1], configure=len(run.contents) - 1))
+    return records
+
+
+def check_weaker(run, records):
+    for record in records:
+        first = interval_metrics(run, record, 0, 1)
+        later = interval_metrics(run, record, 2, 3)
+        for occasion in range(2):
+            weaker = [n for (o, n), metric in later.items() if o == occasion and metric < first.get((o, n), 0)]
+            assert weaker, (record.variants, occasion)
+        held = {(d["occasion"], d["preamble"]): d["beam"] for d in run.detections(record)}
+        assert any(held.get((1, n)) == 2 for (o, n) in later if o == 1)
+
+
+def rounding_records(run):
+    """Designed data that puts the stage-1 products of root 25 next to a rounding step, then full scale."""
+    spectrum = rounding_spectrum(run.rng, 8)
+    designed = samples_for(spectrum, 25)
+    block = run.raw_block([designed, designed[::-1], designed[70:] + designed[:70], designed])
+    for width in (1, 4):
+        run.contents.append(config(repeats=2, occasions=2, roots=[25, 61], width=width, threshold=0))
+        content = len(run.contents) - 1
+        run.add([Entry(0, 1, block), Entry(1, 1, block)], 2, [content], configure=content)
+
+    loud = [[(int(a), int(b)) for a, b in run.rng.integers(-32768, 32768, (pm.SUBCARRIERS, 2))] for _ in range(4)]
+    block = run.raw_block(loud)
+    run.contents.append(config(repeats=3, occasions=2, roots=[25, 34, 61, 97, 113, 129, 138, 1], width=32, threshold=0))
+    content = len(run.contents) - 1
+    run.add([Entry(0, 3, block), Entry(1, 3, block, run.seed(), 1), Entry(2, 3, block, run.seed(), 1)], 2,
+            [content], configure=content)
+
+
 def malformed():
     fixed = config(repeats=4, occasions=2, roots=[25, 34, 61, 97, 113, 129, 138, 1], width=32, threshold=40)
     run = Run("malformed", [fixed], sequential=True)
@@ -419,10 +530,16 @@ def malformed():
                 setattr(found[int(name[1:])], key, value)
         return found
 
+    # stray beats with no sweep in progress, which abandon nothing
+    stray = entries(scene_b, repeats=(2, 0, 1), r0=dict(kind=CUT, position=200), r1=dict(kind=SKIP, group=0))
+    run.add(stray, 2, [1], configure=1)
+
     # abandoned sweeps of scene a have selected their first interval before the error
-    run.add(entries(scene_b), 2, [1], configure=1)
+    run.add(entries(scene_b), 2, [1])
     run.add(entries(scene_a, r3=dict(kind=FLIP, position=300)), 2, [1])
     run.add(entries(scene_b), 2, [1])
+    # a stray part of a repeat after a whole sweep
+    run.add(entries(scene_a, repeats=(3,), r0=dict(kind=CUT, position=150)), 2, [1])
     run.add(entries(scene_a, r3=dict(kind=SKIP, group=1)), 2, [1])
     run.add(entries(scene_a, repeats=(0, 1, 2)), 2, [1])
     run.add(entries(scene_b), 2, [1])
@@ -438,7 +555,8 @@ def malformed():
     run.add(entries(scene_b), 2, [1])
     run.solve()
     done = [record.finished for record in run.records]
-    assert done == [1, 0, 1, 0, 0, 1, 0, 1, 0, 0, 1, 0, 1], done
+    assert done == [0, 1, 0, 1, 0, 0, 0, 1, 0, 1, 0, 0, 1, 0, 1], done
+    assert run.records[0].abandoned == 0 and run.records[4].abandoned == 0
     assert sum(record.abandoned for record in run.records) >= 7
     whole = Run("whole", [fixed])
     whole.samples = run.samples
