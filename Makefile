@@ -24,7 +24,7 @@ GLOBAL_PLACE = $(BUILD_DIR)/4_global_place.odb
 PLACE = $(BUILD_DIR)/5_place.odb
 CTS = $(BUILD_DIR)/6_cts.odb
 
-.PHONY: all ci ci-flow synth floorplan pdn global-place place cts check-global check-floorplan \
+.PHONY: all ci ci-flow synth floorplan pdn global-place place cts check-global check-global-selftest check-floorplan \
 	check-floorplan-selftest signoff-early signoff-bench clean FORCE
 
 all: place
@@ -106,6 +106,27 @@ check-global: $(GLOBAL_PLACE)
 	$(call run_stage,check_global_func,env MODE=func $(OPENROAD) flow/check_global.tcl)
 	$(call run_stage,check_global_shift,env MODE=shift $(OPENROAD) flow/check_global.tcl)
 
+# The check must reject constraints with a misspelt port and a missing budget, a memory laid over another and a
+# flip-flop off its supply.
+GLOBAL_FAULTS = $(BUILD_DIR)/faults/global_faults
+
+check-global-selftest: $(GLOBAL_PLACE)
+	@mkdir -p $(BUILD_DIR)/faults
+	@sed -e '$$a set_load 5 [get_ports rpt_vallid]' -e '/set_output_delay .*rpt_valid/d' constraints/func.sdc \
+		> $(GLOBAL_FAULTS).sdc
+	$(call run_stage,fault_global,env FAULT_IN=$(GLOBAL_PLACE) FAULT_OUT=$(GLOBAL_FAULTS).odb \
+		$(OPENROAD) tests/faults/global_faults.tcl)
+	@if env MODE=func CHECK_DB=$(GLOBAL_FAULTS).odb CHECK_SDC=$(GLOBAL_FAULTS).sdc $(OPENROAD) flow/check_global.tcl \
+		> $(LOG_DIR)/check_global_fault.log 2>&1; then \
+		echo "check_global passed the faulty design"; exit 1; \
+	fi
+	@for expected in "rpt_vallid' not found" "check_setup is not clean" "overlaps" "is not on a supply net"; do \
+		grep -q "^FAIL: .*$$expected" $(LOG_DIR)/check_global_fault.log || \
+			{ tail -20 $(LOG_DIR)/check_global_fault.log; echo "check_global missed: $$expected"; exit 1; }; \
+	done
+	@grep '^FAIL' $(LOG_DIR)/check_global_fault.log
+	@echo "check_global rejects each fault as expected"
+
 FLOORPLAN_CHECK_DB ?= $(GLOBAL_PLACE)
 
 check-floorplan: $(FLOORPLAN_CHECK_DB)
@@ -129,9 +150,9 @@ signoff-early: $(GLOBAL_PLACE)
 	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE)
 
 signoff-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/bench
 
-ci-flow: check-global check-floorplan check-floorplan-selftest
+ci-flow: check-global check-global-selftest check-floorplan check-floorplan-selftest
 
 ci: signoff-bench ci-flow signoff-early
 

@@ -1,7 +1,9 @@
 source flow/common.tcl
 
 set mode $::env(MODE)
-load_stage $build_dir/4_global_place.odb
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_global_place.odb"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+load_stage $check_db
 set block [ord::get_db_block]
 set failures {}
 
@@ -13,12 +15,12 @@ proc fail {message} {
 
 # constraints that match nothing
 sta::redirect_string_begin
-read_mode $mode
+read_mode $mode $sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 foreach line [split $messages "\n"] {
     if {[regexp {not found|matches nothing} $line]} {
-        fail "constraints/$mode.sdc: $line"
+        fail "$sdc: $line"
     }
 }
 

@@ -86,8 +86,11 @@ proc load_stage {odb} {
 
 # OpenSTA passes no edge through an ICG whose SE is held at 1, which leaves every gated register of the shift
 # mode unclocked. The flow holds SE at 0 instead, so that the gated chains are timed and repaired as in sign-off.
-proc read_mode {mode} {
-    read_sdc constraints/$mode.sdc
+proc read_mode {mode {sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc constraints/$mode.sdc
+    }
+    read_sdc $sdc
     if {$mode eq "shift"} {
         set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
         if {[llength $gates]} {

@@ -12,6 +12,15 @@ read_mode $mode
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 
+proc output_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
 proc output_of {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} {
@@ -39,9 +48,8 @@ if {$mode eq "func"} {
     set memories {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set clock_pin [$inst findITerm clk]
-            dict set memories [$inst getName] [$clock_pin getNet]
-            $clock_pin disconnect
+            lappend memories [$inst getName]
+            [$inst findITerm clk] disconnect
         }
     }
 
@@ -52,31 +60,65 @@ if {$mode eq "func"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
-    # each memory clock joins the tree a few levels above the leaf buffer nearest to it
-    # The memories need 50 ps of hold, so they are clocked about 60 ps before their interface registers.
-    set early_target 60.0
+    # leaf buffers of the free-running core tree: every driver above them up to the clk port is a buffer
+    proc ungated {net} {
+        while {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] < 0} {
+            set driver [output_driver $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                return 0
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        return 1
+    }
     set leaf_drivers {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set sinks 0
-                foreach load [$net getITerms] {
-                    if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                        incr sinks
-                    }
-                }
-                if {$sinks} {
-                    lappend leaf_drivers [$iterm getInst]
-                }
+        set driver [output_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set sinks 0
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                incr sinks
             }
         }
+        if {$sinks && [ungated $net]} {
+            lappend leaf_drivers $driver
+        }
     }
+    # each memory clock joins the tree a few levels above the leaf buffer nearest to it
+    # The memories need 50 ps of hold, so they are clocked about 60 ps before their interface registers.
+    set early_target 60.0
+    # registers that drive a memory input, through buffers and inverters
+    proc interface_registers {memory} {
+        set found {}
+        foreach iterm [$memory getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [output_driver [$iterm getNet]]
+            for {set depth 0} {$driver ne "" && $depth < 4} {incr depth} {
+                set master [[$driver getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    dict set found [$driver getName] $driver
+                    break
+                }
+                if {![regexp {^(BUF|INV|HB)} $master]} {
+                    break
+                }
+                set driver [output_driver [[$driver findITerm A] getNet]]
+            }
+        }
+        return [dict values $found]
+    }
+
     set channel [open $report_dir/cts_memories.txt w]
-    puts $channel [format "%-28s %8s %8s %8s %6s" memory leaf_ps memory_ps early_ps levels]
-    dict for {name root_net} $memories {
+    puts $channel [format "%-28s %9s %8s %8s %6s" memory interface_ps memory_ps early_ps levels]
+    foreach name $memories {
         set inst [$block findInst $name]
         set clock_pin [$inst findITerm clk]
         lassign [$clock_pin getAvgXY] found x y
@@ -89,15 +131,14 @@ if {$mode eq "func"} {
                 set best $distance
             }
         }
-        set leaf_net [[output_of $nearest] getNet]
-        set reference ""
-        foreach load [$leaf_net getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK"} {
-                set reference $load
-                break
+        set latencies {}
+        foreach register [interface_registers $inst] {
+            set latency [clock_latency [$register findITerm CLK] clk slow]
+            if {$latency ne ""} {
+                lappend latencies $latency
             }
         }
-        set leaf_latency [clock_latency $reference clk slow]
+        set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
         set buffer $nearest
         set levels 0
         while {1} {
@@ -106,23 +147,18 @@ if {$mode eq "func"} {
             incr levels
             estimate_parasitics -placement
             set memory_latency [clock_latency $clock_pin clk slow]
-            if {$leaf_latency - $memory_latency >= $early_target} {
+            if {$register_latency - $memory_latency >= $early_target} {
                 break
             }
-            set driver ""
-            foreach term [$input_net getITerms] {
-                if {[$term isOutputSignal]} {
-                    set driver [$term getInst]
-                }
-            }
+            set driver [output_driver $input_net]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
                 break
             }
             $clock_pin disconnect
             set buffer $driver
         }
-        puts $channel [format "%-28s %8.1f %8.1f %8.1f %6d" $name $leaf_latency $memory_latency \
-            [expr {$leaf_latency - $memory_latency}] $levels]
+        puts $channel [format "%-28s %9.1f %8.1f %8.1f %6d" $name $register_latency $memory_latency \
+            [expr {$register_latency - $memory_latency}] $levels]
     }
     close $channel
     detailed_placement
@@ -135,6 +171,8 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0 -repair_tns 100
 }
 
+# hold with the delay cells, which the bar on weak xp cells would otherwise keep out
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 check_placement

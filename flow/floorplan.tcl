@@ -9,7 +9,6 @@ read_verilog $build_dir/synth/prach.v
 link_design $design
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set site_width 0.054
 set row_height 0.27
 set halo 2.0
@@ -45,9 +44,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# plan columns at the 400 um plan width
+# logic columns of the plan at 400 um
 # Macro columns keep their own width, and the logic columns share what is left.
-set plan_width 400.0
 set plan_logic {
     ring_node 18.00
     symbol_channel 20.00
@@ -84,7 +82,7 @@ proc snap {value grid} {
 
 # die, rows, macros and taps for one core area
 proc lay_out_core {core_area} {
-    global aspect core_margin site_width row_height halo macro_height plan_width plan_logic
+    global aspect core_margin site_width row_height halo macro_height plan_logic
     global symbol_width profile_width column
     global symbol_bank_0 symbol_bank_1 profile_bank_0 profile_bank_1 best_bank_0 best_bank_1
 
@@ -239,11 +237,5 @@ for {set chain 0} {$chain < 15} {incr chain} {
         -region [edge_range top $west [expr {$west + $slice}]]
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
-# settings that later stages read back
-set channel [open $build_dir/floorplan.txt w]
-puts $channel "core_area $core_area"
-puts $channel "columns $column"
-close $channel
 
 write_db $build_dir/2_floorplan.odb

@@ -70,45 +70,6 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flip-flops replaced by SDFH"
 global_connect
 
-# core reset synchronizer on the north edge, as far from sc_ready as from rpt_valid
-# Its output is ANDed into sc_ready (south-west) and rpt_valid (east), and both gates must be reached within the
-# port budgets, so it stands on the top row where the two Manhattan distances are equal.
-set die [$block getDieArea]
-set ready_box [[lindex [[$block findBTerm sc_ready] getBPins] 0] getBBox]
-set valid_box [[lindex [[$block findBTerm rpt_valid] getBPins] 0] getBBox]
-set reset_x [expr {([$die xMax] + [$ready_box xMin] - [$valid_box yMin]) / 2}]
-set top_row ""
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $reset_x && $reset_x < [$box xMax] && ($top_row eq "" || [$box yMin] > [[$top_row getBBox] yMin])} {
-        set top_row $row
-    }
-}
-set site_width [[$top_row getSite] getWidth]
-set row_box [$top_row getBBox]
-set x [expr {[$row_box xMin] + (($reset_x - [$row_box xMin]) / $site_width) * $site_width}]
-set taken {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] && [$box yMin] == [$row_box yMin]} {
-        lappend taken [list [$box xMin] [$box xMax]]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match DFFASRHQN* [[$inst getMaster] getName]] && [clock_port [$inst findITerm CLK]] eq "clk"} {
-        set width [[$inst getMaster] getWidth]
-        foreach span $taken {
-            if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
-                set x [expr {[lindex $span 1] + $site_width}]
-            }
-        }
-        $inst setOrient [$top_row getOrient]
-        $inst setLocation $x [$row_box yMin]
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-}
-
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 proc center_x {inst} {
