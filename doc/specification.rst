@@ -365,9 +365,13 @@ Port constraints
      - 4.5 ns
      - BUFx2, 5 fF
      - Control fabric at 100 MHz.
-   * - ``rst_n``, ``ring_rst_n``, test ports
+   * - ``scan_in``, ``scan_out``
+     - 400 ps in ``func`` (4.5 ns for chain 15), 2 ns in ``shift``
+     - BUFx2, 5 fF
+     - In ``func`` the chains hold their functional values and nothing samples ``scan_out``. In ``shift`` the tester drives and samples them at 100 MHz.
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
      - asynchronous or static
      - BUFx2, 5 fF
      - Driven from the SoC's reset and test controllers.
 
-Budgets count from the mean clock arrival at the registers. The driver is the LVT cell of the given strength.
+In ``shift`` the stream and ring ports keep their ``func`` budgets. Budgets count from the mean clock arrival at the registers. The driver is the LVT cell of the given strength.

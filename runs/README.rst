@@ -37,3 +37,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - 12,007
      - ``02_reset_port_path.rst``
+   * - 3
+     - 3c5a7bd with the flow of the next commit
+     - detailed placement
+     - +31.4
+     - 0
+     - -11.1
+     - not run
+     - not run
+     - 12,142
+     - ``03_placed_timing.rst``
