@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R5
      - With synchronous resets, ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` stay high until the first edge after a reset is asserted, so a transfer completes into logic in reset.
      - serious
-     - Each is ANDed at the port with its domain's asynchronously asserted reset. The reset-to-port paths are bounded in the constraints.
+     - Each is ANDed at the port with its domain's asynchronously asserted reset. The gate paths are timed from the synchronizer clock with the port budgets, since the timer does not trace the asynchronous arcs.
      - ``test=core_reset`` and ``test=ring_reset``: each reset asserted at random offsets within a cycle with valid and ready high, checking that no transfer completes at or after the next edge.
    * - R6
      - The size table undercounted, which would have chosen four lanes for a two-lane floorplan, and it left out the inverter that most ASAP7 scan flip-flops need.

@@ -198,7 +198,7 @@ Each control signal crosses through ``prach_sync``. Held data crosses without a 
 
 ``rst_n`` and ``ring_rst_n`` are each asserted asynchronously and released through ``prach_reset_sync``, two flip-flops with asynchronous clear on the domain's own clock. In ``shift`` (``test_mode`` = 1) the synchronizers pass their input straight through. Every other register uses a synchronous reset, because the ASAP7 scan flip-flop has no asynchronous reset. Every clock gate's enable is ORed with its domain's reset, so gated registers see clock edges during reset and take their reset values.
 
-``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` are each ANDed at the port with the output of their domain's reset synchronizer, which falls as soon as the reset input does. Without this a synchronous reset would leave them high until the next edge, and a transfer would complete into logic that is in reset. The paths from the reset inputs to these ports are bounded in the constraints.
+``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` are each ANDed at the port with the output of their domain's reset synchronizer, which falls as soon as the reset input does. Without this a synchronous reset would leave them high until the next edge, and a transfer would complete into logic that is in reset. The timer does not trace the synchronizers' asynchronous set and clear arcs, so no path from a reset input to these ports exists for a bound to match. The gates are timed instead from the synchronizer clock with the ports' own budgets, and the assertion itself is checked in the bench.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
