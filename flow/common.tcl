@@ -101,3 +101,79 @@ proc read_mode {mode {sdc ""}} {
         }
     }
 }
+
+proc mean {values} {
+    expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
+}
+
+# sinks split in halves across their longer side until each group fits one gate
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+# test enables of the clock gates, split into local groups
+# The gates cloned at the tree share one test-enable net each. In run 8 one net reached 39 gates over 100 um from a
+# buffer at its east end, and after the ECO's reroute their SE pins read 0.334 ns against 0.32 at sign-off. Each
+# group of at most 16 pins within 30 um (half perimeter) gets a buffer of its own at its centre; repair_design then
+# builds the trunk to the buffers. The nets are constant in both modes, so timing does not change.
+proc split_test_enables {} {
+    set block [ord::get_db_block]
+    set size 16
+    set span [expr {30 * [$block getDefUnits]}]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set pins_by_net {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm SE]
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lassign [$inst getLocation] x y
+                dict lappend pins_by_net [$net getName] [list $iterm $x $y]
+            }
+        }
+    }
+    set buffers 0
+    dict for {name sinks} $pins_by_net {
+        set net [$block findNet $name]
+        if {[$net isSpecial] || [llength $sinks] < 2} {
+            continue
+        }
+        set groups [split_sinks $sinks $size $span]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        set index 0
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $master "test_enable_${buffers}"]
+            set branch [odb::dbNet_create $block "${name}_test_enable_$index"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            set xs {}
+            set ys {}
+            foreach sink $group {
+                lassign $sink iterm x y
+                $iterm disconnect
+                $iterm connect $branch
+                lappend xs $x
+                lappend ys $y
+            }
+            $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+            $buffer setPlacementStatus PLACED
+            incr index
+            incr buffers
+        }
+        puts "split_test_enables: $name: [llength $sinks] gates in [llength $groups] groups"
+    }
+    global_connect
+    puts "split_test_enables: $buffers buffers"
+}

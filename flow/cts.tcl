@@ -44,25 +44,6 @@ proc register_latencies {} {
     return $found
 }
 
-proc mean {values} {
-    expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
-}
-
-# sinks split in halves across their longer side until each group fits one gate
-proc split_sinks {sinks size span} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && $width + $height <= $span} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [split_sinks [lrange $sorted $half end] $size $span]]
-}
-
 if {$mode eq "func"} {
     # clock gates cloned next to their registers
     # One gate behind 9,400 registers needs a tree of its own, seven levels deep, which runs 400 ps behind the free

@@ -6,6 +6,10 @@ read_mode func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 
+# test enables of the cloned clock gates in local groups, legalized before routing
+split_test_enables
+detailed_placement
+
 # global route
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
