@@ -327,15 +327,17 @@ foreach inst $memories {
 
 # hold buffers in the buffer chains ahead of the memory inputs
 puts $channel ""
-puts $channel [format "%-28s %7s %7s %7s %9s" memory inputs HB BUF longest]
+puts $channel [format "%-28s %7s %9s %7s %7s %9s" memory inputs buffered HB BUF longest]
 foreach inst $memories {
     set buffers {}
     set inputs 0
+    set buffered 0
     set longest 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
             continue
         }
+        incr inputs
         set length 0
         set driver [driver_of [$iterm getNet]]
         while {$driver ne "" && [regexp {^(HB|BUF)} [[$driver getMaster] getName]]} {
@@ -348,15 +350,18 @@ foreach inst $memories {
             set driver [driver_of [$input getNet]]
         }
         if {$length} {
-            incr inputs
+            incr buffered
         }
         set longest [expr {max($longest, $length)}]
     }
     set delay_cells [llength [lsearch -all [dict values $buffers] HB*]]
     set plain [expr {[dict size $buffers] - $delay_cells}]
-    puts $channel [format "%-28s %7d %7d %7d %9d" [$inst getName] $inputs $delay_cells $plain $longest]
-    puts [format "%s: %d HB and %d BUF cells ahead of %d inputs, longest chain %d" [$inst getName] $delay_cells \
-        $plain $inputs $longest]
+    if {!$inputs} {
+        fail memories "[$inst getName] has no connected input"
+    }
+    puts $channel [format "%-28s %7d %9d %7d %7d %9d" [$inst getName] $inputs $buffered $delay_cells $plain $longest]
+    puts [format "%s: %d HB and %d BUF cells ahead of %d of its %d inputs, longest chain %d" [$inst getName] \
+        $delay_cells $plain $buffered $inputs $longest]
 }
 close $channel
 
