@@ -271,7 +271,8 @@ foreach corner $corners {
     }
 }
 if {$failures == $before} {
-    pass liberty "every probed figure agrees with the layout within $tolerance_ps ps or [expr {100 * $tolerance_share}] %"
+    pass liberty "every probed figure but the early clock-to-output, which the view does not hold, agrees with the\
+        layout within $tolerance_ps ps or [expr {100 * $tolerance_share}] %"
 }
 
 # report
