@@ -24,7 +24,7 @@ Three mutants of the sign-off draw pass every bench run. None of them can change
      - ``take`` stuck at 1 in ``take && repeat_start``, so ``beam`` loads the beam tag of the head beat without a take
      - Whenever a repeat start waits, the head beat carries the beam already held, or the sweep is abandoned at that edge.
 
-Each mutant was also applied to a copy of the RTL, and all ten bench runs pass on each copy.
+Each mutant was also applied to a copy of the RTL, and all ten bench runs pass on each copy. The arguments below come from reading the RTL. They are not backed by a proof that this repository keeps or runs.
 
 Reporter clock gate held open
 -----------------------------
