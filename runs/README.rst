@@ -97,3 +97,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 router violations
      - not recorded
      - ``08_clean_build.rst``
+   * - 9
+     - 633cee5, ``make signoff`` from a clean checkout
+     - final layout and views
+     - +19.2
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``09_test_enables.rst``
+   * - 10
+     - 5f3059a, sign-off of the run 9 layout (stages up to date by content)
+     - sign-off, routed GDS
+     - +19.2
+     - 0
+     - +4.6
+     - 0
+     - 0 judged
+     - 14,518
+     - ``09_test_enables.rst``
