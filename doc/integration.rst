@@ -103,13 +103,13 @@ Both clocks are buffered inside the block from their pins. No clock is generated
      - 1.0 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 313.5 ps at SS, 234.1 ps at TT, 189.4 ps at FF (14,850 registers, which arrived between 280.4 and 416.5 ps at SS in run 6)
+     - 313.5 ps at SS, 234.1 ps at TT, 189.4 ps at FF (14,850 registers, between 275.4 and 376.9 ps at SS, run 9)
    * - ``ring_clk``
      - west, M4, y = 54.684
      - 10 ns
      - 10 ns
      - 300 ps, 10 ps
-     - 276.4 ps at SS, 215.2 ps at TT, 181.3 ps at FF (489 registers, which arrived between 256.7 and 310.0 ps at SS in run 6)
+     - 276.4 ps at SS, 215.2 ps at TT, 181.3 ps at FF (489 registers, between 259.8 and 348.3 ps at SS, run 9)
 
 The constraints drive both clock pins from ``BUFx2_ASAP7_75t_L``. The hand-off timing models drive them ideally, so that the driver is not counted into their arcs.
 
@@ -333,7 +333,7 @@ Scan
      - 1
      - Both clocks at 100 MHz. All clock gates are enabled, the reset synchronizers are bypassed, and both resets are held at 1.
 
-The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 9 (``scan_chains.txt``), and the spans are the flip-flop positions at placement. The lengths equal those of run 6, whose polarity was traced on the final netlist by ``check-scan-shift``. The check has not been run on run 9.
+The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 9 (``scan_chains.txt``), and the spans are the flip-flop positions at placement. ``check-scan-shift`` traced and shifted all 16 chains on the final netlist of run 9 at these lengths and passed. It does not print the polarity, so the polarity column is that of its trace on run 6, whose lengths were the same.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +531,7 @@ The six memories are the platform's ``fakeram_256x128`` (symbol banks), ``fakera
 
 This leaves open for the integrator:
 
-* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 9 each memory clock pin is driven by a BUFx12 beside it, and the memories led their interface registers by 21.2 to 65.7 ps at SS when the tree was built. The lead on the routed layout of run 9 has not been measured.
+* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 9 each memory clock pin is driven by a BUFx12 beside it, and the memories led their interface registers by 21.2 to 65.7 ps at SS when the tree was built. On the routed layout of run 9 the own clock-tree check gives a lead of 27.4 to 78.2 ps at SS and 15.8 to 51.4 ps at FF, and no memory input has a buffer or delay cell ahead of it.
 * Memory power, and the IR drop at the best banks, are estimates.
 * The GDS holds the memories as empty cells, and DRC and LVS of the block treat them as black boxes. Their layout must be merged and checked at the top.
 * No memory test is built into the block.
@@ -578,7 +578,7 @@ Not known or not yet measured
 -----------------------------
 
 * The sign-off run on the layout of run 9 (run 10) ends ``SIGNOFF OPEN``. Every check of the layout and its timing passes, with data slew up to 0.279 ns at SS against 0.32 ns, clock slew up to 30.3 ps at TT against 60 ps, and the port registers of ``clk`` within 29.4 ps of the mean arrival at SS against 50 ps (``u_ingest.bank_wdata_0[116]``). The only open item is the planted saturation fault of the combiner, which the sign-off bench cannot reach and which is listed in ``signoff/pending``.
-* The scan-chain polarity, the register arrival range and the memories' clock lead have not been measured on the routed layout of run 9.
+* The scan-chain polarity has not been printed for run 9 (the shift check passed with the polarity it traced).
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.
 * The ring hop between two instances, and the ``ring_clk`` skew it can take, have not been timed at the top.
