@@ -27,6 +27,112 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# clock sinks far from their leaf buffer
+# The tree's far-sink rule (cts.tcl) puts a BUFx4 beside a register more than 45 um from its leaf buffer, so that
+# register gets the buffer's delay on top of a long leaf wire. In run 9 that made
+# u_correlator.u_multiplier_lane0.sum_q[9] the latest register (376.9 ps at SS, 49 um from its leaf, 1 um from
+# another leaf of the same tree), and it alone set the own clock-tree check's skew to 101.5 ps against 100. A
+# register behind a far buffer, or more than 30 um from its leaf buffer, moves to the nearest leaf buffer of the same
+# tree when that lies within 20 um; a far buffer left without a load is removed. Leaves of one tree share their root
+# and their gating, so the move changes neither. Registers with no leaf that near keep their clock.
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+proc move_far_clock_sinks {block} {
+    set dbu [$block getDefUnits]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+            lassign [[output_term $inst] getAvgXY] found x y
+            dict lappend leaves $tree [list $inst $x $y]
+        }
+    }
+    set moves {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [net_driver [$clock_pin getNet]]
+        if {$driver eq ""} {
+            continue
+        }
+        set leaf $driver
+        set far [string match clkbuf_far_* [$driver getName]]
+        if {$far} {
+            set leaf [net_driver [[$driver findITerm A] getNet]]
+        }
+        if {$leaf eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree]} {
+            continue
+        }
+        lassign [$clock_pin getAvgXY] found x y
+        lassign [[output_term $leaf] getAvgXY] found leaf_x leaf_y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {!$far && $distance <= 30} {
+            continue
+        }
+        set best ""
+        set best_distance 20.0
+        foreach entry [dict get $leaves $tree] {
+            lassign $entry candidate candidate_x candidate_y
+            set candidate_distance [expr {(abs($x - $candidate_x) + abs($y - $candidate_y)) / double($dbu)}]
+            if {$candidate ne $leaf && $candidate_distance < $best_distance} {
+                set best $candidate
+                set best_distance $candidate_distance
+            }
+        }
+        if {$best eq ""} {
+            lappend moves [list [$inst getName] [$driver getName] [format %.1f $distance] - - kept]
+            continue
+        }
+        set old_net [$clock_pin getNet]
+        set new_net [[output_term $best] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $new_net
+        dict set ::clock_nets_changed [$new_net getName] 1
+        dict set ::clock_nets_changed [$old_net getName] 1
+        set removed ""
+        if {$far && [llength [$old_net getITerms]] == 1} {
+            set removed [$driver getName]
+            dict set ::clock_nets_changed [[[$driver findITerm A] getNet] getName] 1
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+        }
+        lappend moves [list [$inst getName] [$driver getName] [format %.1f $distance] [$best getName] \
+            [format %.1f $best_distance] [expr {$removed eq "" ? "moved" : "moved, $removed removed"}]]
+    }
+    return $moves
+}
+
+set ::clock_nets_changed {}
+set channel [open $report_dir/eco_clock_sinks.txt w]
+puts $channel [format "%-56s %-28s %8s %-28s %8s  %s" register driver um leaf um result]
+foreach move [move_far_clock_sinks $block] {
+    puts $channel [format "%-56s %-28s %8s %-28s %8s  %s" {*}$move]
+    puts "eco: clock sink [lindex $move 0]: [lindex $move end]"
+}
+close $channel
+dict for {name value} $::clock_nets_changed {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset ::clock_nets_changed $name
+    }
+}
+
 # functional mode
 read_mode func
 set_propagated_clock [all_clocks]
@@ -89,6 +195,9 @@ foreach inst [$block getInsts] {
             dict set changed_nets [$net getName] 1
         }
     }
+}
+dict for {name value} $::clock_nets_changed {
+    dict set changed_nets $name 1
 }
 puts "eco: $added cells added, $moved changed, [dict size $changed_nets] nets changed"
 
