@@ -100,6 +100,7 @@ proc move_far_clock_sinks {block} {
             lappend moves [list [$inst getName] [$driver getName] [format %.1f $distance] - - kept]
             continue
         }
+        set driver_name [$driver getName]
         set old_net [$clock_pin getNet]
         set new_net [[output_term $best] getNet]
         $clock_pin disconnect
@@ -108,12 +109,12 @@ proc move_far_clock_sinks {block} {
         dict set ::clock_nets_changed [$old_net getName] 1
         set removed ""
         if {$far && [llength [$old_net getITerms]] == 1} {
-            set removed [$driver getName]
+            set removed $driver_name
             dict set ::clock_nets_changed [[[$driver findITerm A] getNet] getName] 1
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $old_net
         }
-        lappend moves [list [$inst getName] [$driver getName] [format %.1f $distance] [$best getName] \
+        lappend moves [list [$inst getName] $driver_name [format %.1f $distance] [$best getName] \
             [format %.1f $best_distance] [expr {$removed eq "" ? "moved" : "moved, $removed removed"}]]
     }
     return $moves
