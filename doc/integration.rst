@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The block is not signed off. The layout is that of run 9 (``make signoff`` from a clean checkout at commit 633cee5), whose hand-off views are committed. Figures named run 9 are the flow's figures and views of that layout. Figures named run 10 are from the whole sign-off run on the same layout at commit 5f3059a, which ended ``SIGNOFF OPEN``. A figure that names an older run has not been measured again on run 9. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The block is not signed off. The layout is that of run 12, ``make signoff`` from a clean checkout with an empty build folder, whose hand-off views are committed. Up to the route it is the layout of run 9. Its ECO stage moves the registers that sat behind a far clock buffer to a nearer leaf of the clock tree (run 11 first did this on run 9's routed database, with the same result). Figures named run 12 are from that run: its flow, its views, its whole sign-off run, which ended ``SIGNOFF OPEN``, and its own checks. A figure that names an older run has not been measured again on run 9. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -28,7 +28,7 @@ The pin edges, the ring direction and the supply pins below hold for orientation
 Pins
 ----
 
-Signal pins sit on the die edge, on M5 on the north and south edges and on M4 on the east and west edges, at least 0.096 um apart. Each pin is 0.024 um wide and 0.084 um deep, except the scan pins, which are 0.24 um deep. Positions are pin centres along the edge, from the abstract of run 9 (``views/prach.lef``). Bits of a bus are spread over the range of their bus and are not in bit order, so the top takes each bit from the abstract of the layout it integrates.
+Signal pins sit on the die edge, on M5 on the north and south edges and on M4 on the east and west edges, at least 0.096 um apart. Each pin is 0.024 um wide and 0.084 um deep, except the scan pins, which are 0.24 um deep. Positions are pin centres along the edge, from the abstract of run 9 (``views/prach.lef``), which run 12 wrote again unchanged. Bits of a bus are spread over the range of their bus and are not in bit order, so the top takes each bit from the abstract of the layout it integrates.
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +97,19 @@ Both clocks are buffered inside the block from their pins. No clock is generated
      - ``func``
      - ``shift``
      - Uncertainty (setup, hold)
-     - Mean arrival at the registers, run 10
+     - Mean arrival at the registers, run 12
    * - ``clk``
      - north, M5, x = 237.660
      - 1.0 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 313.5 ps at SS, 234.1 ps at TT, 189.4 ps at FF (14,850 registers, between 275.4 and 376.9 ps at SS, run 9)
+     - 313.2 ps at SS, 233.9 ps at TT, 189.2 ps at FF (14,850 registers, between 273.7 and 367.4 ps at SS)
    * - ``ring_clk``
      - west, M4, y = 54.684
      - 10 ns
      - 10 ns
      - 300 ps, 10 ps
-     - 276.4 ps at SS, 215.2 ps at TT, 181.3 ps at FF (489 registers, between 259.8 and 348.3 ps at SS, run 9)
+     - 275.6 ps at SS, 214.3 ps at TT, 180.5 ps at FF (489 registers, between 259.1 and 348.3 ps at SS)
 
 The constraints drive both clock pins from ``BUFx2_ASAP7_75t_L``. The hand-off timing models drive them ideally, so that the driver is not counted into their arcs.
 
@@ -208,9 +208,9 @@ Reference of the budgets
 
 The block's own constraints measure each budget from the clock arrival at the register nearest the mean arrival of its clock, which is chosen again on each layout. The hand-off SDC (``views/prach_func.sdc`` and ``views/prach_shift.sdc``) names that register's clock pin as ``-reference_pin`` and gives the budgets as numbers, with the pin's latency at each corner in a comment. The pin exists only in the flat netlist. A top that reads the abstract and the timing models instead takes the budgets relative to the clock at the port, as below, and must time the block with propagated clocks, since the models carry the clock latency in their arcs.
 
-Relative to the clock at the port, an input delay is the budget plus the mean arrival, and an output delay is the budget minus the mean arrival. With the mean arrivals of run 10:
+Relative to the clock at the port, an input delay is the budget plus the mean arrival, and an output delay is the budget minus the mean arrival. With the mean arrivals of run 12:
 
-.. list-table:: Budgets relative to the clock at the port, run 10
+.. list-table:: Budgets relative to the clock at the port, run 12
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -219,31 +219,31 @@ Relative to the clock at the port, an input delay is the budget plus the mean ar
      - Maximum at SS, ``shift``
      - Minimum at FF
    * - ``sc_*`` inputs, ``scan_in[14:0]`` in ``func``
-     - 713.5 ps
-     - 713.5 ps (``scan_in``: 2,313.5 ps)
-     - 189.4 ps
+     - 713.2 ps
+     - 713.2 ps (``scan_in``: 2,313.2 ps)
+     - 189.2 ps
    * - ``sc_ready``, ``scan_out[14:0]`` in ``func``
-     - 86.5 ps
-     - 86.5 ps (``scan_out``: 1,686.5 ps)
-     - -189.4 ps
+     - 86.8 ps
+     - 86.8 ps (``scan_out``: 1,686.8 ps)
+     - -189.2 ps
    * - ``rpt_ready``
-     - 863.5 ps
-     - 863.5 ps
-     - 189.4 ps
+     - 863.2 ps
+     - 863.2 ps
+     - 189.2 ps
    * - ``rpt_valid``, ``rpt_data[63:0]``
-     - 236.5 ps
-     - 236.5 ps
-     - -189.4 ps
+     - 236.8 ps
+     - 236.8 ps
+     - -189.2 ps
    * - ``ring_in_*``, ``scan_in[15]`` in ``func``
-     - 4,776.4 ps
-     - 4,776.4 ps (``scan_in[15]``: 2,276.4 ps)
-     - 181.3 ps
+     - 4,775.6 ps
+     - 4,775.6 ps (``scan_in[15]``: 2,275.6 ps)
+     - 180.5 ps
    * - ``ring_out_*``, ``scan_out[15]`` in ``func``
-     - 4,223.6 ps
-     - 4,223.6 ps (``scan_out[15]``: 1,723.6 ps)
-     - -181.3 ps
+     - 4,224.4 ps
+     - 4,224.4 ps (``scan_out[15]``: 1,724.4 ps)
+     - -180.5 ps
 
-The budgets therefore hold only if the top clocks the registers on the other side of each port at the same time as the block's mean arrival. A top tree balanced to the ``clk`` pin instead leaves the demapper 86.5 ps of the period for the ``sc_ready`` path at SS (run 10).
+The budgets therefore hold only if the top clocks the registers on the other side of each port at the same time as the block's mean arrival. A top tree balanced to the ``clk`` pin instead leaves the demapper 86.8 ps of the period for the ``sc_ready`` path at SS (run 12).
 
 Resets
 ------
@@ -309,7 +309,7 @@ The ring runs from the control fabric into the west edge of instance 1, from the
 
 Every beat leaves a node two ``ring_clk`` cycles after it arrives, so each beat crosses the chain of four in 8 cycles, and the reply to any request reaches the fabric 8 cycles after the request entered instance 1. A request sent with a hop count of 4 or more leaves instance 4 as a request, with its count reduced by 4, and gets no reply. ``ID`` reads 0x50524301 in all four instances, so an instance is told apart only by its place on the ring.
 
-Each instance takes ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` on its west edge (y = 49.9 to 54.7 um) and drives ``ring_out_*`` from its east edge (y = 37.6 to 42.2 um). A hop from one instance to the next is therefore launched by the ``ring_clk`` of one west-edge pin and captured by that of the next, and the top's skew between the two pins counts in the hop. Each side of a hop assumes that the outside takes 4.5 ns, so the budgets alone do not close a direct hop. In run 10 the ring outputs meet their budget with 4.89 ns to spare at SS, measured in ``shift``, where they are the outputs with the least slack. The ring inputs met theirs with 4.93 ns at SS in run 6, and run 10 gives no separate figure for them. The top therefore times the hop from the timing models of both instances.
+Each instance takes ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` on its west edge (y = 49.9 to 54.7 um) and drives ``ring_out_*`` from its east edge (y = 37.6 to 42.2 um). A hop from one instance to the next is therefore launched by the ``ring_clk`` of one west-edge pin and captured by that of the next, and the top's skew between the two pins counts in the hop. Each side of a hop assumes that the outside takes 4.5 ns, so the budgets alone do not close a direct hop. In run 12 the ring outputs meet their budget with 4.90 ns to spare at SS, measured in ``shift``, where they are the outputs with the least slack. The ring inputs met theirs with 4.93 ns at SS in run 6, and run 12 gives no separate figure for them. The top therefore times the hop from the timing models of both instances.
 
 A node in reset drops all beats, including requests and replies for the instances behind it, and its ``ring_out_valid`` falls asynchronously into ``ring_in_valid`` of the next instance, which samples it on its ``ring_clk`` without a synchronizer. To avoid a lost reply or a metastable beat at the next instance, the fabric stops sending and waits 8 ``ring_clk`` cycles after its last request before it asserts the ring reset of one instance alone.
 
@@ -333,7 +333,7 @@ Scan
      - 1
      - Both clocks at 100 MHz. All clock gates are enabled, the reset synchronizers are bypassed, and both resets are held at 1.
 
-The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 9 (``scan_chains.txt``), and the spans are the flip-flop positions at placement. ``check-scan-shift`` traced and shifted all 16 chains on the final netlist of run 9 at these lengths and passed. It does not print the polarity, so the polarity column is that of its trace on run 6, whose lengths were the same.
+The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 9 (``scan_chains.txt``), which run 12 repeated, and the spans are the flip-flop positions at placement. ``check-scan-shift`` traced and shifted all 16 chains on the final netlist of run 12 at these lengths and passed. It does not print the polarity, so the polarity column is that of its trace on run 6, whose lengths were the same.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the
 
 The chains hold 15,331 flip-flops, and the longest takes 991 shift cycles (9.91 us at 100 MHz). The eight flip-flops of the four reset synchronizers have no scan version and are on no chain. The memories are on no chain and have no built-in self-test or bypass. Chain 15 spans most of the die because the ring node's column is not fenced.
 
-Shift timing meets setup with 798.3 ps at SS and hold with 4.6 ps at FF (run 10). The least hold slack at FF is on the input path from ``sc_data[26]`` to ``u_ingest.in_data[26]``, in both modes. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist. The hand-off SDC covers ``func`` only, so the top takes the ``shift`` budgets from ``constraints/shift.sdc``.
+Shift timing meets setup with 798.4 ps at SS and hold with 4.7 ps at FF (run 12). The least hold slack at FF is on the scan path from ``u_correlator.side_samples[325]`` to the scan input of ``u_correlator.side_samples[289]``, in both modes. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist. The hand-off SDC covers ``func`` only, so the top takes the ``shift`` budgets from ``constraints/shift.sdc``.
 
 Supply
 ------
@@ -504,10 +504,10 @@ The block's share of the SoC's static IR-drop limit is 2 % of the supply on each
 
    * - Figure
      - Limit
-     - Run 10
+     - Run 12
    * - Static IR drop, ``VDD``
      - 2 %
-     - 0.92 % (6.42 mV) at the clock buffer ``clkbuf_5_6_0_clk_regs``, estimate
+     - 0.92 % (6.43 mV) at the clock buffer ``clkbuf_5_6_0_clk_regs``, estimate
    * - Static IR drop, ``VSS``
      - 2 %
      - 0.96 % (6.75 mV) at ``u_best_bank_1``, estimate
@@ -517,7 +517,7 @@ The block's share of the SoC's static IR-drop limit is 2 % of the supply on each
 
 The figures are the worst point of each rail on the grid of run 9, in which the best banks reach the M9 straps through separate M6, M7 and M8 straps instead of the three via stacks of run 6. Sign-off reports no breakdown by instance, so the drop at the other memories and at the standard cells is known only to lie below these figures.
 
-The workload is the bench run ``test=workload``, which sends repeats at their real period with ``rpt_ready`` held high, 205 us at 1.0 GHz. Of the 69.2 mW (run 10), 45.0 mW is in the memories, which sign-off counts at the analysis figures of 8 mW per 256x256, 5 mW per 256x128 and 1 mW per 64x28 macro (28.0 mW in all) on top of about 2.8 mW that each typical-only view gives. The clock network takes 8.1 mW, the registers 10.0 mW and the other logic 6.2 mW, with 0.9 mW of leakage in these. Power in ``shift`` has not been measured.
+The workload is the bench run ``test=workload``, which sends repeats at their real period with ``rpt_ready`` held high, 205 us at 1.0 GHz. Of the 69.2 mW (run 12), 45.0 mW is in the memories, which sign-off counts at the analysis figures of 8 mW per 256x256, 5 mW per 256x128 and 1 mW per 64x28 macro (28.0 mW in all) on top of about 2.8 mW that each typical-only view gives. The clock network takes 8.1 mW, the registers 10.0 mW and the other logic 6.2 mW, with 0.9 mW of leakage in these. Power in ``shift`` has not been measured.
 
 Layers over the block
 ---------------------
@@ -531,7 +531,7 @@ The six memories are the platform's ``fakeram_256x128`` (symbol banks), ``fakera
 
 This leaves open for the integrator:
 
-* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 9 each memory clock pin is driven by a BUFx12 beside it, and the memories led their interface registers by 21.2 to 65.7 ps at SS when the tree was built. On the routed layout of run 9 the own clock-tree check gives a lead of 27.4 to 78.2 ps at SS and 15.8 to 51.4 ps at FF, and no memory input has a buffer or delay cell ahead of it.
+* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 9 each memory clock pin is driven by a BUFx12 beside it, and the memories led their interface registers by 21.2 to 65.7 ps at SS when the tree was built. On the final layout of run 12 the own clock-tree check gives a lead of 27.9 to 77.7 ps at SS and 16.0 to 50.9 ps at FF, and no memory input has a buffer or delay cell ahead of it.
 * Memory power, and the IR drop at the best banks, are estimates.
 * The GDS holds the memories as empty cells, and DRC and LVS of the block treat them as black boxes. Their layout must be merged and checked at the top.
 * No memory test is built into the block.
@@ -569,7 +569,7 @@ Hand-off views
 
 Each timing model is held against the block's own timing on ``sc_valid``, ``rpt_ready``, ``ring_in_valid``, ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` and on both clock latencies, within 1 ps or 1 %, and the results are in ``views.txt``. Note the following when using the models:
 
-* They carry only the late clock-to-output, so a hold check at the top reads the outputs 37 to 97 ps later than the block gives them (49.6 ps for ``rpt_valid`` at FF, run 9). Hold across the block's outputs must be checked against the netlist and SPEF.
+* They carry only the late clock-to-output, so a hold check at the top reads the outputs 36 to 96 ps later than the block gives them (49.5 ps for ``rpt_valid`` at FF, run 12). Hold across the block's outputs must be checked against the netlist and SPEF.
 * They leave out the 5 % OCV derates, which the top applies itself.
 * The clock latency is inside the arcs, so the top times them with propagated clocks.
 * There is no model of ``shift``, and setup and hold at the inputs do not vary with the input slew.
@@ -577,8 +577,8 @@ Each timing model is held against the block's own timing on ``sc_valid``, ``rpt_
 Not known or not yet measured
 -----------------------------
 
-* The sign-off run on the layout of run 9 (run 10) ends ``SIGNOFF OPEN``. Every check of the layout and its timing passes, with data slew up to 0.279 ns at SS against 0.32 ns, clock slew up to 30.3 ps at TT against 60 ps, and the port registers of ``clk`` within 29.4 ps of the mean arrival at SS against 50 ps (``u_ingest.bank_wdata_0[116]``). The only open item is the planted saturation fault of the combiner, which the sign-off bench cannot reach and which is listed in ``signoff/pending``.
-* The scan-chain polarity has not been printed for run 9 (the shift check passed with the polarity it traced).
+* The sign-off run of run 12 ends ``SIGNOFF OPEN``. Every check of the layout and its timing passes, with data slew up to 0.283 ns at SS against 0.32 ns, clock slew up to 30.3 ps at TT against 60 ps, and the port registers of ``clk`` within 29.0 ps of the mean arrival at SS against 50 ps (``u_ingest.bank_wdata_0[116]``). The only open item is the planted saturation fault of the combiner, which the sign-off bench cannot reach and which is listed in ``signoff/pending``.
+* The scan-chain polarity has not been printed for run 12 (the shift check passed with the polarity it traced).
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.
 * The ring hop between two instances, and the ``ring_clk`` skew it can take, have not been timed at the top.

@@ -117,3 +117,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 judged
      - 14,518
      - ``09_test_enables.rst``
+   * - 11
+     - 6279cd7, ECO and later stages on run 9's route; sign-off at 0daba09
+     - sign-off, routed GDS
+     - +26.5
+     - 0
+     - +4.7
+     - 0
+     - 0 judged
+     - 14,518
+     - ``11_far_clock_sinks.rst``
+   * - 12
+     - 6279cd7 from a clean checkout, ECO and later stages at e4ade3d; sign-off at 8b11c5a
+     - sign-off, routed GDS (release 1.1)
+     - +26.5
+     - 0
+     - +4.7
+     - 0
+     - 0 judged
+     - 14,518
+     - ``11_far_clock_sinks.rst``
