@@ -149,15 +149,10 @@ build = 'BUILD_DIR=build/prach RTL_FILES="$(ls rtl/*.v)" IFFT_LANES=2 yosys -q -
 fails = "crossings:synchroniser/u_config_sync.config_request"
 
 # a profile sum that wraps turns the strongest peak into a weak one
-# The bench never saturates a profile, since a beam interval adds at most 30 terms of 2^27. Only the datapath unit
-# bench, which preloads profile bank 1 near 0xffffffff, can catch this fault.
+# no port stream can reach the saturation, because a beam interval adds at most 30 terms of at most 2^27 and the
+# sum stays below 2^32. the datapath unit bench covers it by preloading profile bank 1 near 0xffffffff.
 [[fault]]
 name = "combiner_saturation"
-patch = "tests/faults/combiner_saturation.patch"
-fails = "bench"
-
-[[fault]]
-name = "combiner_saturation_datapath"
 patch = "tests/faults/combiner_saturation.patch"
 command = "$PYTHON_EXE tests/unit/datapath/run.py datapath"
 says = "profile bank 1 word"
