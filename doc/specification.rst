@@ -118,7 +118,7 @@ The twiddle of m = 0 is exactly 1024, and that of m = 64 is exactly j, so stages
 Power and profiles
 ~~~~~~~~~~~~~~~~~~
 
-The power of bin b is P(b) = I\ :sup:`2` + Q\ :sup:`2`, at most 2\ :sup:`27`, 28 bits unsigned. The profile of root slot r in occasion o is the sum over the kept repeats of the beam interval and both polarizations of P, accumulated as sat\ :sub:`u32`\ (old + P). Eleven repeats and two polarizations add 22 terms of at most 2\ :sup:`27`, so saturation needs 33 or more terms.
+The power of bin b is P(b) = I\ :sup:`2` + Q\ :sup:`2`, at most 2\ :sup:`27`, 28 bits unsigned. The profile of root slot r in occasion o is the sum over the kept repeats of the beam interval and both polarizations of P, accumulated as sat\ :sub:`u32`\ (old + P). A sweep has at most 16 repeats and its repeat 0 is always dropped, so a beam interval holds at most 15 kept repeats, and with two polarizations a profile takes at most 30 terms in one interval. The sum before saturation is therefore at most 30 x 2\ :sup:`27` = 4,026,531,840, below 2\ :sup:`32`, and no input stream reaches the saturation. It can only be exercised by a profile word preloaded near 2\ :sup:`32` - 1.
 
 Profile bank o holds the profile of root slot r at words 32r to 32r + 31. Word 32r + a holds bins a + 32t for t from 0 to 7, bin a + 32t in bits 32t + 31 to 32t.
 
