@@ -33,7 +33,7 @@ FINAL = $(BUILD_DIR)/final/$(DESIGN).odb
 GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 
 .PHONY: all ci ci-flow signoff synth floorplan pdn global-place place cts global-route route eco final views check-global check-global-selftest check-floorplan \
-	check-floorplan-selftest signoff-early signoff-bench clean FORCE
+	check-floorplan-selftest signoff-early signoff-bench bench-selftest clean FORCE
 
 all: place
 
@@ -228,6 +228,21 @@ signoff-early: $(GLOBAL_PLACE)
 signoff-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff/bench
 
+# The testbench must reject a beam interval of 31 profile terms and accept one of 30. The beams run holds an
+# interval of 22 terms, and +terms_preload starts every count that many terms up.
+TERMS_LOG = build/bench/run.test=beams,seed=2,terms_preload=9.log
+
+bench-selftest:
+	@tests/run_bench.sh +test=beams +seed=2 +terms_preload=8 || \
+		{ echo "the testbench rejected a beam interval of 30 profile terms"; exit 1; }
+	@rm -f "$(TERMS_LOG)"
+	@if tests/run_bench.sh +test=beams +seed=2 +terms_preload=9; then \
+		echo "the testbench passed a beam interval of 31 profile terms"; exit 1; \
+	fi
+	@grep -q '^BENCH FAIL occasion . takes 31 profile terms' "$(TERMS_LOG)" || \
+		{ tail -5 "$(TERMS_LOG)"; echo "the testbench failed for another reason"; exit 1; }
+	@echo "the testbench rejects 31 profile terms as expected"
+
 # whole sign-off on the final layout, then the own checks
 # The checks run even when sign-off fails, and the target fails if either did.
 signoff: $(FINAL) $(VIEWS)
@@ -238,7 +253,7 @@ signoff: $(FINAL) $(VIEWS)
 
 ci-flow: check-global check-global-selftest check-floorplan check-floorplan-selftest
 
-ci: signoff-bench ci-flow signoff-early
+ci: signoff-bench bench-selftest ci-flow signoff-early
 
 clean:
 	rm -rf $(BUILD_DIR)

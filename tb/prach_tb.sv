@@ -567,6 +567,45 @@ module prach_tb;
         end
     end
 
+    // profile terms of each beam interval
+    // A count restarts only where the ingest starts a new interval or drops the sweep, to keep it at or above the
+    // number of terms that the combiner adds. Each group of a kept repeat is one term of at most 2^27.
+    localparam int MAX_TERMS = 30;
+
+    int          terms_preload = 0;
+    int          terms [0:1];
+    bit          terms_kept = 0;
+    bit          terms_started = 0;
+    logic [3:0]  terms_repeat;
+    logic [2:0]  terms_beam;
+    logic [3:0]  terms_groups;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            terms_started = 0;
+        else if (judge && sc_valid && sc_ready) begin
+            if (!terms_started || sc_repeat != terms_repeat || sc_beam != terms_beam) begin
+                terms_kept = terms_started && sc_repeat != 0 && sc_repeat == terms_repeat + 4'd1
+                             && sc_beam == terms_beam;
+                if (!terms_kept) begin
+                    terms[0] = terms_preload;
+                    terms[1] = terms_preload;
+                end
+                terms_started = 1;
+                terms_repeat = sc_repeat;
+                terms_beam = sc_beam;
+                terms_groups = '0;
+            end
+            if (terms_kept && !terms_groups[{sc_occasion, sc_polarization}]) begin
+                terms_groups[{sc_occasion, sc_polarization}] = 1'b1;
+                terms[sc_occasion]++;
+                if (terms[sc_occasion] > MAX_TERMS)
+                    fail($sformatf("occasion %0d takes %0d profile terms in one beam interval (repeat %0d, beam %0d), over the %0d that keep the sum below 2^32",
+                                   sc_occasion, terms[sc_occasion], sc_repeat, sc_beam, MAX_TERMS));
+            end
+        end
+    end
+
     task automatic idle_source();
         sc_valid = 0;
         sc_data = $urandom;
@@ -1439,6 +1478,8 @@ module prach_tb;
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", clk_period));
+        // starts every term count higher, for the self-test of the bound
+        void'($value$plusargs("terms_preload=%d", terms_preload));
         void'($urandom(seed));
         ring_phase = ring_period * ($urandom_range(999) / 1000.0);
         drive = clk_period * 0.2;
