@@ -62,3 +62,12 @@ After an abandon ``repeat_start`` can stay set in idle mode, where ``beam`` reac
 The entry of a kept last repeat also ends its sweep, and it is counted in both groups below, which only raises the bound.
 
 There are two symbol banks, so at most two kept-repeat entries wait in the queue, and at most one while a correlation is running. The ingest holds two sweep slots, released only when the report or clear job of the sweep is done, so the waiting entries belong to at most two sweeps. For each sweep the waiting selection entries are no more than its waiting kept-repeat entries, except that the oldest waiting entry can be a selection whose kept repeat is the running correlation. The queue therefore holds at most 2 x 2 + 2 = 6 entries, or 2 x 1 + 2 + 1 = 5 while a correlation is running. The bound holds for any input stream, since it counts only banks, slots and the order of entries.
+
+Combiner saturation
+-------------------
+
+The planted fault ``combiner_saturation`` (``tests/faults/combiner_saturation.patch``) makes the combiner wrap the 32-bit profile sum instead of saturating it. Like the mutants above, it changes no port for any input stream, so the sign-off bench cannot catch it. A beam interval adds at most 30 terms of at most 2\ :sup:`27` to a profile (15 kept repeats of two polarizations, as derived in the specification), and the sum stays below 2\ :sup:`32`.
+
+The fault is covered by the datapath unit bench (``tests/unit/datapath/run.py datapath``), which preloads words 224 to 255 of profile bank 1 to within 2\ :sup:`26` of ``0xffffffff`` and checks every profile write against the model. On the patched copy it reports the wrapped words (``profile bank 1 word``) and fails. The fault list runs this bench as the fault's command.
+
+The testbench checks the bound at the ports. It counts the terms of each beam interval from the tags of the beats that ``sc_ready`` takes, and fails a run when a profile would take more than 30. ``make bench-selftest`` shows the check failing at 31 terms and passing at 30.
