@@ -137,3 +137,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 judged
      - 14,518
      - ``11_far_clock_sinks.rst``
+   * - 13
+     - fc6a777, testbench and fault list only
+     - sign-off ``design``, ``bench`` and ``faults``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``13_saturation_bound.rst``

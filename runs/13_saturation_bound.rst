@@ -1,0 +1,58 @@
+Run 13: profile term bound and the saturation fault
+===================================================
+
+Run 13 is the testbench with its new check of the profile term bound, the self-test of that check, and a sign-off run of ``design``, ``bench`` and ``faults`` at commit fc6a777, whose RTL is that of 78a9cb3.
+
+Cause
+-----
+
+The fault list planted the combiner's saturation fault twice: once for the sign-off bench (``fails = "bench"``) and once for the datapath unit bench. The first could never be caught, since no input stream reaches the saturation, and it held the sign-off of runs 10 to 12 at ``SIGNOFF OPEN``::
+
+    OPEN  faults       6 of 7 items passed, 354 s
+            fail combiner_saturation: no item of bench went from pass to fail
+
+The specification derived the bound from 11 kept repeats and stated that saturation needs 33 or more terms. The ingest allows 16 repeats in a sweep and drops repeat 0, so an interval can hold 15 kept repeats and a profile 30 terms. Their sum is at most 30 x 2\ :sup:`27` = 4,026,531,840, still below 2\ :sup:`32`, so the conclusion holds. Note that 32 terms at full power would already reach 2\ :sup:`32` and saturate.
+
+Fix
+---
+
+The fault has one entry, ``combiner_saturation``, whose command is the datapath unit bench, and its row is removed from ``signoff/pending``. The specification states the bound from the ingest rule. The testbench counts the terms of each beam interval from the tags of the beats that ``sc_ready`` takes and fails a run when a profile would take more than 30. The plusarg ``+terms_preload=N`` starts every count N terms up, for the self-test alone.
+
+``make bench-selftest`` runs the beams run, whose longest interval has 22 terms, with the count started 8 and 9 terms up::
+
+    test=beams,seed=2,terms_preload=8 PASS       0.22
+    test=beams,seed=2,terms_preload=9 FAIL       0.06  BENCH FAIL occasion 0 takes 31 profile terms in one beam interval (repeat 11, beam 6), over the 30 that keep the sum below 2^32 (test beams, 17877.500 ns, clk cycle 17877, ring cycle 1788)
+    the testbench rejects 31 profile terms as expected
+
+``tests/run_bench.sh`` passes all ten runs with the check in place, in 3.5 s, and the output of every run equals that of the testbench before the change, apart from the line number of ``$finish`` and the wall time (``FIGURE correlation_cycles 128`` in the workload run).
+
+Sign-off
+--------
+
+``signoff run signoff/prach.toml --only design,bench,faults -j 2 -v`` ran on a build folder that held only copies of run 12's synthesized netlist, placed and final databases, ``synchronizers.txt`` and ``scan_chains.txt``, which the crossing and floorplan faults need::
+
+    PASS  faults       6 of 6 items passed, 408 s
+            pass combiner_saturation: the command exited with 1 and printed 'profile bank 1 word'
+            pass flipped_memory: the command exited with 2 and printed 'FAIL: orientation'
+    SIGNOFF PARTIAL prach (not signed off): 3 passed; not run: lock, coverage, mutants, gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 12
+     - Run 13
+   * - fault entries for the saturation
+     - 2, one of them in ``signoff/pending``
+     - 1, the datapath unit bench
+   * - ``faults``
+     - 6 of 7, open
+     - 6 of 6, pass
+   * - longest interval checked by the testbench
+     - not checked
+     - 22 terms (beams run), bound 30
+
+``signoff run signoff/prach.toml --only mutants,coverage -j 3`` at the same commit gave the figures of run 12: 29 of 30 mutants and 18 of 20 in control logic caught, with the same three survivors, and 99.8 % of lines and 99.3 % of branches covered. The saturating arm of ``rtl/prach_combiner.v`` line 157 is among the uncovered branches, as expected.
+
+No bench run reaches the bound itself, because the longest interval of any case has 11 kept repeats. Raising ``+terms_preload`` until each run fails gives its longest interval: 22 terms in the beams run, 6 in core_reset, 4 in shapes and 2 in the other seven runs, the workload included. The testbench cannot see the power of a term, so the limit of 2\ :sup:`27` per term rests on the 14-bit IFFT output alone. ``gatesim`` and the checks of the layout were not run.
