@@ -149,8 +149,8 @@ build = 'BUILD_DIR=build/prach RTL_FILES="$(ls rtl/*.v)" IFFT_LANES=2 yosys -q -
 fails = "crossings:synchroniser/u_config_sync.config_request"
 
 # a profile sum that wraps turns the strongest peak into a weak one
-# no port stream can reach the saturation, because a beam interval adds at most 30 terms of at most 2^27 and the
-# sum stays below 2^32. the datapath unit bench covers it by preloading profile bank 1 near 0xffffffff.
+# the sign-off bench cannot reach the saturation, because a beam interval adds at most 30 terms of at most 2^27,
+# which stay below 2^32. the datapath unit bench covers it by preloading profile bank 1 near 0xffffffff.
 [[fault]]
 name = "combiner_saturation"
 patch = "tests/faults/combiner_saturation.patch"
