@@ -143,3 +143,72 @@ foreach probe $probes {
     puts $channel [join [list $object $figure $side $clock [format %.3f $value]] \t]
 }
 close $channel
+
+# early view for hold at the top
+# write_timing_model gives each output its latest clock-to-output alone. The early view is the late one with every
+# clock-to-output table moved down by the spread between the latest and the earliest arrival at its port, both
+# without derates as in the model. The hold arcs of the model come from the earliest paths already and are kept, and
+# so are the setup arcs.
+if {$::env(EARLY)} {
+    set spreads {}
+    set pins [$top pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        foreach edge {rise fall} {
+            set latest [get_property $pin arrival_max_$edge]
+            set earliest [get_property $pin arrival_min_$edge]
+            if {[string is double -strict $latest] && [string is double -strict $earliest]
+                && abs($latest) < 1e6 && abs($earliest) < 1e6} {
+                dict set spreads [get_full_name $pin] $edge [expr {$latest - $earliest}]
+            }
+        }
+    }
+    $pins finish
+
+    # The arrivals at a port cover every clock edge that reaches it, so a port with arcs from two edges is refused.
+    set early_text {}
+    set arcs {}
+    set moved 0
+    set type ""
+    set table ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        }
+        if {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type] && $type in {rising_edge falling_edge}} {
+            dict incr arcs $pin
+        }
+        regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail]} {
+            set edge [string range $table 5 end]
+            if {![dict exists $spreads $pin $edge]} {
+                error "$pin has a clock-to-output arc but no $edge arrival"
+            }
+            set spread [dict get $spreads $pin $edge]
+            set values [join [lmap value [split $values ,] { format %.5f [expr {$value - $spread}] }] ,]
+            set line $head$values$tail
+            incr moved
+        }
+        lappend early_text $line
+    }
+    set early_text [join $early_text \n]
+    dict for {pin count} $arcs {
+        if {$count > 1} {
+            error "$pin has $count clock-to-output arcs"
+        }
+    }
+    if {$moved != 2 * [dict size $arcs]} {
+        error "$moved clock-to-output tables moved for [dict size $arcs] arcs"
+    }
+    if {![regsub "library \\(${design}_$corner\\)" $early_text "library (${design}_${corner}_early)" early_text]} {
+        error "no library ${design}_$corner in $liberty"
+    }
+    set channel [open $views_dir/${design}_${corner}_early.lib w]
+    puts -nonewline $channel $early_text
+    close $channel
+    puts "views: [dict size $arcs] clock-to-output arcs of ${design}_${corner}_early moved to the earliest arrival"
+}

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # the block's own timing at each corner (flow/views.tcl).
 set views_dir $::env(VIEWS_DIR)
 set corners {SS TT FF}
+set early_corners $::env(VIEWS_EARLY_CORNERS)
 set tolerance_ps 1.0
 set tolerance_share 0.01
 set failures 0
@@ -20,6 +21,13 @@ proc pass {group message} {
     global report
     puts "PASS: $group: $message"
     lappend report "PASS $group: $message"
+}
+
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
 }
 
 proc read_rows {file} {
@@ -127,18 +135,33 @@ foreach corner $corners {
         }
     }
 }
+
+# The top reads the early view of a corner as its min library, so the check does the same.
+proc view {corner side} {
+    global design early_corners
+    if {$side eq "min" && $corner in $early_corners} {
+        return ${design}_${corner}_early
+    }
+    return ${design}_$corner
+}
+
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $views_dir/${design}_$corner.lib
+    if {$corner in $early_corners} {
+        read_liberty -corner $corner -max $views_dir/[view $corner max].lib
+        read_liberty -corner $corner -min $views_dir/[view $corner min].lib
+    } else {
+        read_liberty -corner $corner $views_dir/[view $corner max].lib
+    }
 }
 
 # arcs of every port
 # OpenSTA's Tcl access to the arcs of a model cell crashes, so the text of the SS view is read.
-set channel [open $views_dir/${design}_SS.lib]
+set text [read_text $views_dir/${design}_SS.lib]
 set pins {}
 set with_arcs {}
 set pin ""
-foreach line [split [read $channel] \n] {
+foreach line [split $text \n] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         lappend pins $pin
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
@@ -146,7 +169,6 @@ foreach line [split [read $channel] \n] {
         dict set with_arcs $related 1
     }
 }
-close $channel
 set bare [lmap pin $pins {
     if {[dict exists $with_arcs $pin] || [dict exists $own SS $pin,constant,-]} continue
     set pin
@@ -159,16 +181,84 @@ if {[llength $bare]} {
         constant by case analysis or a tie cell"
 }
 
+# early views against the late ones
+# An early view may differ from the late view of its corner only in its library name and in clock-to-output delays
+# that are no later.
+foreach corner $early_corners {
+    set late_lines [split [read_text $views_dir/[view $corner max].lib] \n]
+    set early_lines [split [read_text $views_dir/[view $corner min].lib] \n]
+    if {[llength $late_lines] != [llength $early_lines]} {
+        fail early/$corner "[view $corner min] has [llength $early_lines] lines, [view $corner max] [llength $late_lines]"
+        continue
+    }
+    set library_line [string map [list [view $corner max] [view $corner min]] [lsearch -inline $late_lines library*]]
+    if {$library_line eq "" || $library_line ni $early_lines} {
+        fail early/$corner "[view $corner min] does not name its library [view $corner min]"
+        continue
+    }
+    set moved 0
+    set errors {}
+    set type ""
+    set table ""
+    set number 0
+    foreach late_line $late_lines early_line $early_lines {
+        incr number
+        if {[regexp {^\s*pin\("} $late_line]} {
+            set type ""
+        }
+        regexp {timing_type\s*:\s*(\w+)} $late_line -> type
+        regexp {^\s*(\w+)\(\w+\)\s*\{} $late_line -> table
+        if {$late_line eq $early_line || $early_line eq $library_line} {
+            continue
+        }
+        if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+            && [regexp {values\("([^"]*)"\)} $late_line -> late_values]
+            && [regexp {values\("([^"]*)"\)} $early_line -> early_values]
+            && [llength [split $late_values ,]] == [llength [split $early_values ,]]} {
+            foreach late_value [split $late_values ,] early_value [split $early_values ,] {
+                if {$early_value > $late_value} {
+                    lappend errors "line $number: a clock-to-output of $early_value ps over the late $late_value ps"
+                }
+            }
+            incr moved
+            continue
+        }
+        lappend errors "line $number: [string trim $early_line] against [string trim $late_line]"
+    }
+    if {!$moved} {
+        lappend errors "no clock-to-output moved"
+    }
+    if {[llength $errors]} {
+        fail early/$corner "[view $corner min] departs from [view $corner max]: [join [lrange $errors 0 4] {, }]"
+    } else {
+        pass early/$corner "[view $corner min] is [view $corner max] with $moved clock-to-output tables moved earlier"
+    }
+}
+
 # the timing views in a test bench of their own
+# A probed bus bit brings its whole bus into the bench.
+set ranges {}
+foreach {-> bus type} [regexp -all -inline {bus\("([^"]+)"\)\s*\{\s*bus_type\s*:\s*([^;\s]+)\s*;} $text] {
+    set pattern [format {type \("%s"\) \{[^\}]*bit_from : (\d+);[^\}]*bit_to : (\d+);} $type]
+    if {![regexp $pattern $text -> from to]} {
+        fail liberty/buses "no bus type $type for $bus"
+        continue
+    }
+    dict set ranges $bus "\[$from:$to\] "
+}
 set wrapper $views_dir/wrapper.v
 set channel [open $wrapper w]
 set names [dict keys $wrapper_ports]
-puts $channel "module views_top ([join $names {, }]);"
+set directions {}
 foreach name $names {
-    set direction [expr {[dict exists $own SS $name,clock_to_output,max] ? "output" : "input"}]
-    puts $channel "  $direction $name;"
+    regsub {\[\d+\]$} $name {} base
+    dict set directions $base [expr {[dict exists $own SS $name,clock_to_output,max] ? "output" : "input"}]
 }
-puts $channel "  $design u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $channel "module views_top ([join [dict keys $directions] {, }]);"
+dict for {base direction} $directions {
+    puts $channel "  $direction [expr {[dict exists $ranges $base] ? [dict get $ranges $base] : ""}]$base;"
+}
+puts $channel "  $design u_block ([join [lmap base [dict keys $directions] { format ".%s(%s)" $base $base }] {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $wrapper
@@ -188,7 +278,7 @@ set channel [open $views_dir/${design}_func.sdc]
 foreach {-> value ports} [regexp -all -inline {set_load\s+(\S+)\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]} [read $channel]] {
     foreach pattern [lindex $ports 0] {
         foreach name $names {
-            if {[string match $pattern $name]} {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
                 dict set loads $name $value
             }
         }
@@ -207,11 +297,9 @@ dict for {key entry} [dict get $own SS] {
 }
 
 proc liberty_figure {corner object figure side} {
-    global views_dir design
+    global views_dir
     if {$figure eq "latency"} {
-        set channel [open $views_dir/${design}_$corner.lib]
-        set text [read $channel]
-        close $channel
+        set text [read_text $views_dir/[view $corner $side].lib]
         set at [string first "pin(\"$object\")" $text]
         foreach mark [list "timing_type : ${side}_clock_tree_path;" cell_rise "values(\""] {
             if {$at >= 0} {
@@ -253,26 +341,29 @@ foreach corner $corners {
         if {$figure eq "constant"} {
             continue
         }
+        set side_view [view $corner $side]
         set liberty_value [liberty_figure $corner $object $figure $side]
         if {$liberty_value eq ""} {
-            fail liberty/$corner "$object $figure ($side) is missing from the view"
+            fail liberty/$corner "$object $figure ($side) is missing from $side_view"
             continue
         }
         set difference [expr {$liberty_value - $own_value}]
-        lappend table [list $corner $object $figure $side $own_value $liberty_value $difference]
-        # The view holds the late clock-to-output alone, so the early one is listed and not held to it.
-        if {$figure eq "clock_to_output" && $side eq "min"} {
+        lappend table [list $corner $side_view $object $figure $side $own_value $liberty_value $difference]
+        # A late view holds the late clock-to-output alone, so its early one is listed and not held to it.
+        if {$figure eq "clock_to_output" && $side eq "min" && $corner ni $early_corners} {
             continue
         }
         if {abs($difference) > max($tolerance_ps, $tolerance_share * abs($own_value))} {
-            fail liberty/$corner [format "%s %s (%s): %.1f ps in the view, %.1f ps on the layout" \
-                $object $figure $side $liberty_value $own_value]
+            fail liberty/$corner [format "%s %s (%s): %.1f ps in %s, %.1f ps on the layout" \
+                $object $figure $side $liberty_value $side_view $own_value]
         }
     }
 }
 if {$failures == $before} {
-    pass liberty "every probed figure but the early clock-to-output, which the view does not hold, agrees with the\
-        layout within $tolerance_ps ps or [expr {100 * $tolerance_share}] %"
+    set late_only [lmap corner $corners { if {$corner in $early_corners} continue; set corner }]
+    pass liberty "every probed figure agrees with the layout within $tolerance_ps ps or\
+        [expr {100 * $tolerance_share}] %, except the early clock-to-output at [join $late_only {, }], which has no\
+        early view and is listed alone"
 }
 
 # report
@@ -281,9 +372,9 @@ puts $channel [join $report \n]
 close $channel
 set channel [open $views_dir/timing.tsv w]
 foreach row $table {
-    lassign $row corner object figure side own_value liberty_value difference
-    puts $channel [join [list $corner $object $figure $side [format %.1f $own_value] [format %.1f $liberty_value] \
-        [format %+.1f $difference]] \t]
+    lassign $row corner side_view object figure side own_value liberty_value difference
+    puts $channel [join [list $corner $side_view $object $figure $side [format %.1f $own_value] \
+        [format %.1f $liberty_value] [format %+.1f $difference]] \t]
 }
 close $channel
 file delete $wrapper
