@@ -21,7 +21,8 @@ VIEWS_COMMITTED = $(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(co
 
 COMMIT := $(shell git rev-parse --short HEAD)
 
-.PHONY: update-views
+.PHONY: update-views check-views-selftest
+OWN_CHECKS += check-views-selftest
 
 $(BUILD_DIR)/views.sha: $(FINAL) FORCE
 	$(call stamp,$(FINAL) $(GDS) $(VIEWS_SPEF) $(VIEWS_SCRIPTS) $(COMMON) constraints/func.sdc constraints/shift.sdc,$(VIEWS_PROBES) VIEWS_EARLY_CORNERS=$(VIEWS_EARLY_CORNERS))
@@ -75,3 +76,24 @@ update-views: $(VIEWS)
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
 
+# The check must reject an early view that is the late one renamed, and one with a hold arc 55 ps short.
+VIEWS_FAULTS = $(BUILD_DIR)/faults/views
+
+check-views-selftest: $(VIEWS)
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	@cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/own_*.tsv $(VIEWS_FAULTS)/
+	@sed 's/library ($(DESIGN)_SS)/library ($(DESIGN)_SS_early)/' $(VIEWS_DIR)/$(DESIGN)_SS.lib \
+		> $(VIEWS_FAULTS)/$(DESIGN)_SS_early.lib
+	@sed '/pin("sc_valid")/,/setup_rising/ s/values("[-0-9.]*")/values("60.00000")/' \
+		$(VIEWS_DIR)/$(DESIGN)_FF_early.lib > $(VIEWS_FAULTS)/$(DESIGN)_FF_early.lib
+	@if env VIEWS_DIR=$(VIEWS_FAULTS) VIEWS_EARLY_CORNERS="SS FF" $(OPENROAD) scripts/views_check.tcl \
+		> $(VIEWS_FAULTS)/views_check.log 2>&1; then \
+		echo "views_check passed the faulty early views"; exit 1; \
+	fi
+	@for expected in "early/SS: .*no clock-to-output moved" "liberty/SS: sc_ready clock_to_output (min)" \
+		"early/FF: $(DESIGN)_FF_early departs" "liberty/FF: sc_valid hold (min)"; do \
+		grep -q "^FAIL: $$expected" $(VIEWS_FAULTS)/views_check.log || \
+			{ tail -20 $(VIEWS_FAULTS)/views_check.log; echo "views_check missed: $$expected"; exit 1; }; \
+	done
+	@grep '^FAIL' $(VIEWS_FAULTS)/views_check.log
+	@echo "views_check rejects each fault as expected"
