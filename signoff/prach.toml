@@ -189,6 +189,14 @@ committed = "views/prach_FF.lib"
 built = "build/prach/views/prach_FF.lib"
 
 [[rebuilt]]
+committed = "views/prach_SS_early.lib"
+built = "build/prach/views/prach_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/prach_FF_early.lib"
+built = "build/prach/views/prach_FF_early.lib"
+
+[[rebuilt]]
 committed = "views/prach_func.sdc"
 built = "build/prach/views/prach_func.sdc"
 
