@@ -461,7 +461,7 @@ The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the
 
 The chains hold 15,331 flip-flops, and the longest takes 991 shift cycles (9.91 us at 100 MHz). The eight flip-flops of the four reset synchronizers have no scan version and are on no chain. The memories are on no chain and have no built-in self-test or bypass. Chain 15 spans most of the die because the ring node's column is not fenced.
 
-Shift timing meets setup with 798.4 ps at SS and hold with 4.7 ps at FF (run 12). The least hold slack at FF is on the scan path from ``u_correlator.side_samples[325]`` to the scan input of ``u_correlator.side_samples[289]``, in both modes. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist. The hand-off SDC covers ``func`` only, so the top takes the ``shift`` budgets from ``constraints/shift.sdc``.
+Shift timing meets setup with 798.4 ps at SS and hold with 4.7 ps at FF (run 12). The least hold slack at FF is on the scan path from ``u_correlator.side_samples[325]`` to the scan input of ``u_correlator.side_samples[289]``, in both modes. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist.
 
 Supply
 ------
@@ -556,7 +556,10 @@ Hand-off views
      - outline, every signal pin with its layer and place, ``VDD`` and ``VSS`` as the M9 straps, M1 to M7 obstructed over the block, M8 where the grid is
    * - ``prach_SS.lib``, ``prach_TT.lib``, ``prach_FF.lib``
      - yes
-     - timing model of each corner from the extracted layout, each written in a session of its own, with setup and hold at the inputs, clock-to-output, the clock latency, the outline's area and the block's leakage
+     - timing model of each corner from the extracted layout, each written in a session of its own, with setup and hold at the inputs, the late clock-to-output, the clock latency, the outline's area and the block's leakage
+   * - ``prach_SS_early.lib``, ``prach_FF_early.lib``
+     - yes
+     - early model of SS and FF, written in the session of the late one, which it equals except for its library name and the early clock-to-output
    * - ``prach_func.sdc``, ``prach_shift.sdc``
      - yes
      - clocks, uncertainty, case analysis, port budgets as numbers, exceptions with their reasons
@@ -567,9 +570,35 @@ Hand-off views
      - no
      - the extracted parasitics, one extraction with the platform's rules for all corners
 
-Each timing model is held against the block's own timing on ``sc_valid``, ``rpt_ready``, ``ring_in_valid``, ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` and on both clock latencies, within 1 ps or 1 %, and the results are in ``views.txt``. Note the following when using the models:
+Each corner at which the top checks hold has an early model beside its late one. The top reads the late model of a corner as its max library and the early model as its min library, with the same cell name ``prach``:
 
-* They carry only the late clock-to-output, so a hold check at the top reads the outputs 36 to 96 ps later than the block gives them (49.5 ps for ``rpt_valid`` at FF, run 12). Hold across the block's outputs must be checked against the netlist and SPEF.
+.. code-block:: tcl
+
+   read_liberty -corner ss -max prach_SS.lib
+   read_liberty -corner ss -min prach_SS_early.lib
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - ``prach_SS.lib``
+     - ``prach_SS_early.lib``
+   * - TT
+     - ``prach_TT.lib``
+     - not checked
+   * - FF
+     - ``prach_FF.lib``
+     - ``prach_FF_early.lib``
+
+``write_timing_model`` writes the latest clock-to-output alone. The early model is therefore made from the late one in the same session, with each clock-to-output table moved down by the difference between the latest and the earliest arrival at its port, for rise and fall apart. The hold arcs of the late model already come from the earliest data paths, so both models carry the same hold arcs, setup arcs, clock latencies, pins and capacitances. The early model keeps the late output transitions.
+
+Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready``, ``ring_in_valid``, ``sc_data[0]`` and ``ring_in_data[47]``, on ``sc_ready``, ``rpt_valid``, ``ring_out_valid``, ``rpt_data[0]`` and ``ring_out_data[47]``, and on both clock latencies, within 1 ps or 1 %. The check reads the models as the top does, so every early figure at SS and FF comes from the early model. In run 12 the early clock-to-output of ``rpt_valid`` at FF is 282.7 ps in ``prach_FF_early.lib`` and 282.4 ps on the layout, where the late model gives 331.8 ps. The results are in ``views.txt``. Note the following when using the models:
+
+* ``prach_TT.lib`` carries only the late clock-to-output, so it must not be used for hold.
 * They leave out the 5 % OCV derates, which the top applies itself.
 * The clock latency is inside the arcs, so the top times them with propagated clocks.
 * There is no model of ``shift``, and setup and hold at the inputs do not vary with the input slew.
