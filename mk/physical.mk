@@ -94,8 +94,8 @@ check-congestion: $(CONGESTION_DB)
 	@grep -E '^(PASS|FAIL|check_congestion)' $(PHYSICAL_DIR)/check_congestion.log
 	@cat $(PHYSICAL_DIR)/congestion.txt
 
-# The check must list the M3 gcell over the IFFT that the fault loads past its capacity. It lists every gcell
-# above the limit in its report, and only the worst ones in its log.
+# The check must list the M3 gcell over the IFFT that the fault loads past its capacity as an overflow. It lists
+# every offending gcell in its report, and only the worst ones in its log.
 check-congestion-selftest: $(CONGESTION_DB)
 	@mkdir -p $(PHYSICAL_FAULTS)
 	$(call run_stage,fault_overloaded_gcell,env FAULT_IN=$(CONGESTION_DB) \
@@ -107,7 +107,7 @@ check-congestion-selftest: $(CONGESTION_DB)
 	fi
 	@gcell=$$(sed -n 's/^fault: \(M3 gcell ([0-9]*, [0-9]*)\).*/\1/p' $(PHYSICAL_DIR)/fault_overloaded_gcell.log); \
 	test -n "$$gcell" || { echo "the fault names no gcell"; exit 1; }; \
-	grep -q "^FAIL: congestion: " $(PHYSICAL_DIR)/check_congestion_fault.log && \
+	grep -q "^FAIL: overflow: $$gcell at" $(PHYSICAL_DIR)/check_congestion_fault.log && \
 		grep -F "$$gcell at" $(PHYSICAL_FAULTS)/congestion.txt || \
 		{ tail -20 $(PHYSICAL_DIR)/check_congestion_fault.log; echo "check_congestion missed $$gcell"; exit 1; }
 	@echo "check_congestion rejects the overloaded gcell as expected"

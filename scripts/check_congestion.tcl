@@ -210,9 +210,12 @@ if {$adjustments eq ""} {
 }
 puts "capacity: $capacity_basis"
 set offenders {}
+set overflowing {}
 set region_gcells(ifft) {}
 set region_gcells(buses) {}
 set histogram {}
+set direction_bins(horizontal) {0 0 0 0 0}
+set direction_bins(vertical) {0 0 0 0 0}
 set total_overflow 0
 set channel [open $report w]
 puts $channel "gcell use of $check_db"
@@ -262,6 +265,7 @@ foreach name $layers {
             incr combined_resource($direction,$key) $resource
             if {$demand > $resource} {
                 set overflow [expr {$overflow + $demand - $resource}]
+                lappend overflowing [list [expr {$demand - $resource}] $name $column $row $demand $resource]
             }
             if {$demand == 0} {
                 continue
@@ -294,7 +298,6 @@ foreach name $layers {
             }
             if {$use > $limit} {
                 incr above
-                lappend offenders $entry
             }
         }
     }
@@ -320,16 +323,19 @@ foreach name $layers {
     puts [format "%s: worst within %.1f um of a memory pin %.1f %%" $name $pin_margin $worst_near_pin]
 }
 
-# use of the layers of one direction together
-# The router fills the lowest layers up to their capacity, so a full M2 gcell is common where M4 above it is nearly
-# empty. The combined figures show how much room the gcell has in all and are not held to the limit.
+# use of each routing direction
+# The target is held per direction: M2 with M4 for horizontal and M3 with M5 for vertical. Global routing fills the
+# few M2 tracks between the scan flip-flops' own M2 shapes before it moves up to M4, so a single layer reads full
+# where the gcell still has room. The per-layer figures above are reported and not held to the limit.
 puts $channel ""
-puts $channel "layers of one direction together, away from the memory pins"
-puts $channel [format "%-10s %8s %7s %s" direction above worst gcell]
+puts $channel "routing directions, away from the memory pins (held to the limit)"
+puts $channel [format "%-10s %9s %9s %7s %8s %7s %s" direction resource demand use above worst gcell]
 foreach direction {horizontal vertical} {
     set worst 0.0
     set worst_at ""
     set above 0
+    set resource_sum 0
+    set demand_sum 0
     foreach entry [array names combined_demand $direction,*] {
         lassign [split $entry ,] direction column row
         set demand $combined_demand($entry)
@@ -337,18 +343,24 @@ foreach direction {horizontal vertical} {
         if {$demand == 0 || [dict exists $exempt $column,$row]} {
             continue
         }
+        incr resource_sum $resource
+        incr demand_sum $demand
         set use [expr {$resource > 0 ? 100.0 * $demand / $resource : 1e6}]
+        set bin [expr {$use <= 50 ? 0 : $use <= 70 ? 1 : $use <= 90 ? 2 : $use <= 100 ? 3 : 4}]
+        lset direction_bins($direction) $bin [expr {[lindex $direction_bins($direction) $bin] + 1}]
         if {$use > $limit} {
             incr above
+            lappend offenders [list $use $direction $column $row $demand $resource]
         }
         if {$use > $worst} {
             set worst $use
             set worst_at [string trim [gcell_name "" $column $row]]
         }
     }
-    puts $channel [format "%-10s %8d %6.1f%% %s" $direction $above $worst $worst_at]
-    puts [format "%s layers together: %d gcells above %s %%, worst %.1f %% in %s" $direction $above $limit $worst \
-        $worst_at]
+    set share [expr {$resource_sum > 0 ? 100.0 * $demand_sum / $resource_sum : 0.0}]
+    puts $channel [format "%-10s %9d %9d %6.2f%% %8d %6.1f%% %s" $direction $resource_sum $demand_sum $share $above \
+        $worst $worst_at]
+    puts [format "%s: %d gcells above %s %%, worst %.1f %% in %s" $direction $above $limit $worst $worst_at]
 }
 
 puts $channel ""
@@ -356,6 +368,9 @@ puts $channel "routed gcells away from the memory pins, by use"
 puts $channel [format "%-5s %8s %8s %8s %8s %8s" layer 0-50% 50-70% 70-90% 90-100% >100%]
 foreach {name bins} $histogram {
     puts $channel [format "%-5s %8d %8d %8d %8d %8d" $name {*}$bins]
+}
+foreach direction {horizontal vertical} {
+    puts $channel [format "%-10s %3d %8d %8d %8d %8d" $direction {*}$direction_bins($direction)]
 }
 puts $channel ""
 puts $channel [format "total overflow on %s: %d tracks" [join $layers ", "] $total_overflow]
@@ -371,13 +386,31 @@ foreach {region title} {ifft "over the IFFT" buses "along the bank buses"} {
     }
 }
 
-# gcells above the limit, worst first
-set offenders [worst_first $offenders]
+# gcells that overflow, and gcells above the limit in either direction, worst first
+set overflowing [worst_first $overflowing]
+if {[llength $overflowing]} {
+    puts $channel ""
+    puts $channel "gcells that overflow, most tracks first"
+}
 set shown 0
+foreach entry $overflowing {
+    lassign $entry excess name column row demand resource
+    set line [format "%s: %d of %d tracks, %d over" [gcell_name $name $column $row] $demand $resource $excess]
+    puts $channel $line
+    if {[incr shown] <= $listed} {
+        fail overflow $line
+    }
+}
+if {$total_overflow > 0} {
+    fail overflow "$total_overflow tracks in [llength $overflowing] gcells over capacity, see $report"
+}
+
+set offenders [worst_first $offenders]
 if {[llength $offenders]} {
     puts $channel ""
-    puts $channel "gcells above $limit %, worst first"
+    puts $channel "gcells above $limit % in one direction, worst first"
 }
+set shown 0
 foreach offender $offenders {
     set line [gcell_line $offender]
     puts $channel $line
@@ -387,10 +420,10 @@ foreach offender $offenders {
 }
 close $channel
 if {[llength $offenders] > $listed} {
-    fail congestion "[llength $offenders] gcells in all are above $limit %, see $report"
-} elseif {![llength $offenders]} {
-    pass congestion [format "no gcell on %s above %s %% away from the memory pins, total overflow %d" \
-        [join $layers ", "] $limit $total_overflow]
+    fail congestion "[llength $offenders] gcells in all are above $limit % in one direction, see $report"
+} elseif {![llength $offenders] && $total_overflow == 0} {
+    pass congestion [format "no gcell above %s %% in either direction on %s away from the memory pins, no overflow" \
+        $limit [join $layers ", "]]
 }
 
 if {$failures} {
