@@ -146,11 +146,47 @@ proc lay_out_core {core_area} {
         -location [list $best_x [snap [expr {$middle + $halo}] $row_height]]
 
     cut_rows -halo_width_x $halo -halo_width_y $halo
+
+    # no rows in the columns of the tall memories
+    # They are cut from the final layout only, so that their row ends' extra taps leave the outline as frozen.
+    # The routing side of the columns is set up with the supply grid (pdn.tcl).
+    set margin [expr {round($halo * [[ord::get_db_block] getDefUnits])}]
+    foreach inst [expr {$::final_layout ? [list $symbol_bank_0 $symbol_bank_1 $profile_bank_0 $profile_bank_1] : {}}] {
+        set box [$inst getBBox]
+        cut_row_span [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]
+    }
     tapcell -distance 25 \
         -tapcell_master TAPCELL_ASAP7_75t_L \
         -endcap_master TAPCELL_ASAP7_75t_L
 
     return [list $die_width $die_height $core_width $core_height]
+}
+
+# removes the span from x_low to x_high from every row
+proc cut_row_span {x_low x_high} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+            continue
+        }
+        set site [$row getSite]
+        set spacing [$row getSpacing]
+        set count [$row getSiteCount]
+        set orient [$row getOrient]
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set left [expr {max(0, ($x_low - $origin_x) / $spacing)}]
+        set first_right [expr {($x_high - $origin_x + $spacing - 1) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $spacing
+        }
+        if {$first_right < $count} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $first_right * $spacing}] $origin_y \
+                $orient HORIZONTAL [expr {$count - $first_right}] $spacing
+        }
+    }
 }
 
 proc placed_area {} {
@@ -181,10 +217,12 @@ proc clear_core {} {
 
 # core from the area, then once more with the taps counted
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set final_layout 0
 lay_out_core $core_area
 set tap_area [expr {[placed_area] - $cell_area - $macro_area}]
 clear_core
 set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+set final_layout 1
 lassign [lay_out_core $core_area] die_width die_height core_width core_height
 
 set core_area [expr {$core_width * $core_height}]
