@@ -121,7 +121,7 @@ $(CTS): $(BUILD_DIR)/cts.sha
 		$(OPENROAD) $(STAGE_COPY)/cts/flow/report.tcl)
 	$(call run_stage,report_cts_shift,env MODE=shift STAGE=cts REPORT_DB=6_cts.odb \
 		$(OPENROAD) $(STAGE_COPY)/cts/flow/report.tcl)
-	@cat $(BUILD_DIR)/reports/cts_memories.txt $(BUILD_DIR)/reports/cts_func.txt $(BUILD_DIR)/reports/cts_shift.txt
+	@cat $(BUILD_DIR)/reports/cts_memories.txt $(BUILD_DIR)/reports/cts_far_sinks.txt $(BUILD_DIR)/reports/cts_func.txt $(BUILD_DIR)/reports/cts_shift.txt
 
 $(BUILD_DIR)/global_route.sha: $(CTS) FORCE
 	$(call stamp,$(CTS) flow/global_route.tcl flow/report.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)

@@ -411,39 +411,74 @@ if {$mode eq "func"} {
     close $channel
     detailed_placement
 
-    # far clock sinks
-    # A register more than 45 um from the buffer that drives it gets a BUFx4 beside it. In run 7 a lone ring
-    # register 108 um from its leaf buffer had 70 ps of clock slew at the typical corner, against 60 ps allowed.
-    set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set far 0
+    # registers far from their leaf
+    # A register more than 30 um from its leaf buffer moves to the nearest leaf of the same tree within 20 um, which
+    # shares its root and gating. A register with no leaf that near gets a leaf of its own beside it, fed from the
+    # net that feeds its old leaf, so it keeps the depth of the tree. In run 9 a BUFx4 behind the leaf made
+    # u_correlator.u_multiplier_lane0.sum_q[9] the latest register, 376.9 ps at SS, and set the skew to 101.5 ps.
+    set leaves {}
+    set last_leaf 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_(\d+)_(.+)$} [$inst getName] -> number tree]} {
+            lassign [[$inst findITerm Y] getAvgXY] found x y
+            dict lappend leaves $tree [list $inst $x $y]
+            set last_leaf [expr {max($last_leaf, $number)}]
+        }
+    }
+    set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    set dbu [$block getDefUnits]
+    set channel [open $report_dir/cts_far_sinks.txt w]
+    puts $channel [format "%-56s %-28s %8s %-28s %8s" register leaf um new_leaf um]
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
             continue
         }
-        set net [$clock_pin getNet]
-        set driver [output_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        set leaf [output_driver [$clock_pin getNet]]
+        if {$leaf eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree]} {
             continue
         }
         lassign [$clock_pin getAvgXY] found x y
-        lassign [[$driver findITerm Y] getAvgXY] found dx dy
-        if {abs($x - $dx) + abs($y - $dy) <= 45 * [$block getDefUnits]} {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$distance <= 30} {
             continue
         }
-        set buffer [odb::dbInst_create $block $far_master clkbuf_far_$far]
-        set far_net [odb::dbNet_create $block clknet_far_$far]
-        incr far
-        $far_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $far_net
+        set best ""
+        set best_distance 20.0
+        foreach entry [dict get $leaves $tree] {
+            lassign $entry candidate candidate_x candidate_y
+            set candidate_distance [expr {(abs($x - $candidate_x) + abs($y - $candidate_y)) / double($dbu)}]
+            if {$candidate ne $leaf && $candidate_distance < $best_distance} {
+                set best $candidate
+                set best_distance $candidate_distance
+            }
+        }
         $clock_pin disconnect
-        $clock_pin connect $far_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        if {$best eq ""} {
+            set best [odb::dbInst_create $block $leaf_master clkbuf_leaf_[incr last_leaf]_$tree]
+            set net [odb::dbNet_create $block clknet_leaf_${last_leaf}_$tree]
+            $net setSigType CLOCK
+            [$best findITerm A] connect [[$leaf findITerm A] getNet]
+            [$best findITerm Y] connect $net
+            $best setLocation $x $y
+            $best setPlacementStatus PLACED
+            dict lappend leaves $tree [list $best $x $y]
+            set best_distance 0.0
+        }
+        $clock_pin connect [[$best findITerm Y] getNet]
+        puts $channel [format "%-56s %-28s %8.1f %-28s %8.1f" [$inst getName] [$leaf getName] $distance \
+            [$best getName] $best_distance]
+    }
+    close $channel
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
     }
     global_connect
-    puts "cts: $far far clock sinks buffered"
     estimate_parasitics -placement
     detailed_placement
 

@@ -28,13 +28,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock sinks far from their leaf buffer
-# The tree's far-sink rule (cts.tcl) puts a BUFx4 beside a register more than 45 um from its leaf buffer, so that
-# register gets the buffer's delay on top of a long leaf wire. In run 9 that made
-# u_correlator.u_multiplier_lane0.sum_q[9] the latest register (376.9 ps at SS, 49 um from its leaf, 1 um from
-# another leaf of the same tree), and it alone set the own clock-tree check's skew to 101.5 ps against 100. A
-# register behind a far buffer, or more than 30 um from its leaf buffer, moves to the nearest leaf buffer of the same
-# tree when that lies within 20 um; a far buffer left without a load is removed. Leaves of one tree share their root
-# and their gating, so the move changes neither. Registers with no leaf that near keep their clock.
+# The tree stage leaves every register within 30 um of a leaf of its own tree, so this step is expected to move
+# nothing. It stays as a guard: a register more than 30 um from its leaf buffer, or behind a buffer of an older
+# far-sink rule (clkbuf_far_*), moves to the nearest leaf buffer of the same tree within 20 um, and a far buffer left
+# without a load is removed. Every move is listed in eco_clock_sinks.txt.
 proc output_term {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} {
