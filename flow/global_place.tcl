@@ -70,7 +70,10 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flip-flops replaced by SDFH"
 global_connect
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# The multiplier and multiplexer arrays of the IFFT hold many nets of ten loads that run 10 to 30 um east-west, and
+# at a target density of 0.60 with one site of padding they filled M2 and M4 in about 70 gcells. A density of 0.50
+# with two sites of padding spreads them, which halved those gcells on a global route of the placement.
+global_placement -density 0.50 -pad_left 2 -pad_right 2
 
 proc center_x {inst} {
     set box [$inst getBBox]
