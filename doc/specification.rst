@@ -325,7 +325,14 @@ The plan's estimate counted one inverter per flip-flop separately, so its rows a
    * - 424.84 to 468.29
      - Selector back end, best banks, reporter
 
+The columns of the four tall memories hold no rows from the die's south edge to its north edge, and M1 to M4 are blocked for routing in the strips above and below each of them, as over the memory itself. Buses therefore cross a memory column on M6 over its whole height instead of crowding into the strips. M5 over each memory is left to the supply straps that tie its M4 bars into the mesh, except within 2 um of its pin edge, so vertical jogs over a memory are made on M7. Between two straps M5 keeps only about 4 of its 12 tracks over a memory, and a single jog there filled the gcells beside a strap. The best banks get the same M5 blockage.
+
 Pins: the subcarrier stream on the south edge under the symbol channel; reports and ring output on the east edge; ring input, ``ring_clk`` and ``ring_rst_n`` on the west edge; ``clk``, ``rst_n`` and the test pins on the north edge, scan pins above their chains. Signals are routed on M2 to M7, and M1 holds only the cells' own shapes and rails. M8 and M9 carry only power.
+
+Routing congestion
+~~~~~~~~~~~~~~~~~~
+
+Congestion is judged on the global route. A routing cell is a global-routing gcell (0.57 um square). Its use is taken per routing direction, as the demand on M2 and M4 against their tracks for the horizontal direction and the demand on M3 and M5 against theirs for the vertical one. The tracks are those left to global routing after obstructions and the flow's layer adjustment of 25 %, which is stricter than the drawn track count. No gcell more than 2 um from a memory pin may be above 90 % in either direction, anywhere in the block, and no gcell may overflow. The figures of each layer are reported beside it and are not held to the limit. Run 7 showed M2 alone above 90 % in about 7,000 gcells even at 30 % utilization and 10.8 % total use, because global routing fills the few M2 tracks that the scan flip-flop's own M2 shapes leave before it uses M4 above them, so a per-layer figure measures the router's layer order rather than the demand on the cell.
 
 Power grid
 ----------
@@ -337,7 +344,7 @@ Clock structure
 
 ``clk`` enters at the middle of the north edge and feeds a tree built along the 400 um strip. The memories have a typical-only timing view, derated by 10 % at sign-off, so the 256x256 clock-to-output of 218 ps counts as 240 ps late and 196 ps early. They need 50 ps of setup and hold at their inputs. Their clock pins are fed about 60 ps ahead of their interface registers, each through a BUFx12 of its own beside the pin (the clock pin is 25 fF), so that hold at the macro inputs is met by skew rather than by buffers. ``ring_clk`` enters on the west edge and feeds only the ring node and the ring side of the configuration transfer.
 
-The RTL has three clock gates (IFFT, selector, reporter), and the IFFT gate alone stops 9,410 registers. A single gate would need a tree of its own, seven levels deep, which arrives about 400 ps after the free-running registers. Before the tree is built, the flow therefore splits the registers of each gate into groups of at most 24 by recursive bisection of their positions, and gives every group its own ICGx3 at its centroid, with the same enable and test enable. The tree then treats the 648 gates as sinks, and gated and free registers end at the same depth. The tree is built from the two clock ports with BUFx4 to BUFx12, with the wire load of M5. The memories are taken off the tree while it is built and hung on it afterwards, a few levels above the leaf buffer nearest to them, where their clock arrives closest to 60 ps ahead of their interface registers. Where no level gives that lead, hold at the macro inputs is repaired with delay cells.
+The RTL has three clock gates (IFFT, selector, reporter), and the IFFT gate alone stops 9,410 registers. A single gate would need a tree of its own, seven levels deep, which arrives about 400 ps after the free-running registers. Before the tree is built, the flow therefore splits the registers of each gate into groups of at most 24 by recursive bisection of their positions, and gives every group its own ICGx3 at its centroid, with the same enable and test enable. The tree then treats the 648 gates as sinks, and gated and free registers end at the same depth. The tree is built from the two clock ports with BUFx4 to BUFx12, with the wire load of M5. The memories are taken off the tree while it is built and hung on it afterwards, a few levels above the leaf buffer nearest to them, where their clock arrives closest to 60 ps ahead of their interface registers. Where no level gives that lead, hold at the macro inputs is repaired with delay cells. Every register ends within 30 um of a leaf buffer of its own tree. A register that the tree leaves farther away is moved to the nearest leaf of the same tree within 20 um, or gets a leaf of its own beside it, fed from the net that feeds its old leaf, so that it keeps the depth of the tree.
 
 Timing plan
 -----------

@@ -19,7 +19,7 @@ CONGESTION_CLOCK_LAYERS ?=
 CONGESTION_ADJUSTMENTS ?= M2-M7 0.25
 
 .PHONY: check-clock-tree check-clock-tree-selftest check-slvt check-slvt-selftest check-congestion \
-	check-congestion-selftest
+	check-congestion-selftest congestion-picture
 
 OWN_CHECKS += check-clock-tree check-clock-tree-selftest
 OWN_CHECKS += check-slvt check-slvt-selftest
@@ -93,6 +93,10 @@ check-congestion: $(CONGESTION_DB)
 		CHECK_REPORT=$(PHYSICAL_DIR)/congestion.txt $(OPENROAD) scripts/check_congestion.tcl)
 	@grep -E '^(PASS|FAIL|check_congestion)' $(PHYSICAL_DIR)/check_congestion.log
 	@cat $(PHYSICAL_DIR)/congestion.txt
+
+# gcells above the limit over the memories, as a picture
+congestion-picture:
+	$(PYTHON_EXE) scripts/congestion_picture.py $(PHYSICAL_DIR)/congestion.txt $(PHYSICAL_DIR)/congestion.png
 
 # The check must list the M3 gcell over the IFFT that the fault loads past its capacity as an overflow. It lists
 # every offending gcell in its report, and only the worst ones in its log.

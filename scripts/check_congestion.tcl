@@ -221,6 +221,12 @@ set channel [open $report w]
 puts $channel "gcell use of $check_db"
 puts $channel "grid $columns x $rows, limit $limit %, memory pin margin $pin_margin um"
 puts $channel "capacity: $capacity_basis"
+puts $channel [format "die %.2f x %.2f um" [um [$die xMax]] [um [$die yMax]]]
+foreach inst $memories {
+    set box [$inst getBBox]
+    puts $channel [format "memory %s at (%.2f, %.2f) to (%.2f, %.2f) um" [$inst getName] [um [$box xMin]] [um [$box yMin]] \
+        [um [$box xMax]] [um [$box yMax]]]
+}
 puts $channel ""
 puts $channel [format "%-5s %9s %9s %7s %8s %7s %6s %9s %7s %7s" layer resource demand use overflow worst above \
     near_pins ifft buses]
