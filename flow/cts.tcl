@@ -125,7 +125,10 @@ if {$mode eq "func"} {
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -sink_clustering_enable -balance_levels -dont_use_dummy_load \
         -macro_clustering_size 8 -macro_clustering_max_diameter 30
-    repair_clock_nets
+    # Tree wires that cross a memory column run on M6 and M7 alone. In run 14 a level-5 buffer drove 13 leaves 110
+    # to 140 um away across both profile banks on one net, and the leaves behind it arrived up to 270 ps late at
+    # global route, so clock wires are buffered every 60 um rather than the default 151 um.
+    repair_clock_nets -max_wire_length 60
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 
@@ -413,9 +416,12 @@ if {$mode eq "func"} {
 
     # registers far from their leaf
     # A register more than 30 um from its leaf buffer moves to the nearest leaf of the same tree within 20 um, which
-    # shares its root and gating. A register with no leaf that near gets a leaf of its own beside it, fed from the
-    # net that feeds its old leaf, so it keeps the depth of the tree. In run 9 a BUFx4 behind the leaf made
-    # u_correlator.u_multiplier_lane0.sum_q[9] the latest register, 376.9 ps at SS, and set the skew to 101.5 ps.
+    # shares its root and gating. A register with no leaf that near gets a leaf of its own, fed from the net that
+    # feeds its old leaf, so it keeps the depth of the tree. The new leaf stands 25 um from the register towards the
+    # old leaf, which splits the long wire between the two nets. Placed beside the register, it loaded the upper net
+    # with the whole wire, and the ring node's is_reply arrived 89 ps after the other ring registers (run 14). In
+    # run 9 a BUFx4 behind the leaf made u_correlator.u_multiplier_lane0.sum_q[9] the latest register, 376.9 ps at
+    # SS, and set the skew to 101.5 ps.
     set leaves {}
     set last_leaf 0
     foreach inst [$block getInsts] {
@@ -461,10 +467,13 @@ if {$mode eq "func"} {
             $net setSigType CLOCK
             [$best findITerm A] connect [[$leaf findITerm A] getNet]
             [$best findITerm Y] connect $net
-            $best setLocation $x $y
+            set share [expr {25.0 / $distance}]
+            set new_x [expr {int($x + $share * ($leaf_x - $x))}]
+            set new_y [expr {int($y + $share * ($leaf_y - $y))}]
+            $best setLocation $new_x $new_y
             $best setPlacementStatus PLACED
-            dict lappend leaves $tree [list $best $x $y]
-            set best_distance 0.0
+            dict lappend leaves $tree [list $best $new_x $new_y]
+            set best_distance 25.0
         }
         $clock_pin connect [[$best findITerm Y] getNet]
         puts $channel [format "%-56s %-28s %8.1f %-28s %8.1f" [$inst getName] [$leaf getName] $distance \
