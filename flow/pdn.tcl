@@ -55,9 +55,10 @@ pdngen
 # bank 0 to its upper edge instead. So the columns of the tall memories hold no rows (floorplan.tcl) and no M1 to M4
 # routing from edge to edge, and buses cross them on M6 as planned. M5 over a memory keeps only about 4 of 12
 # tracks between the supply straps, and a single jog filled the gcells beside a strap, so signals leave M5 over the
-# memories to the straps and turn on M7. The same holds in the strips below the memories, where M3 is blocked. M5
-# stays open within 2 um of the pin edge and in the strips above the memories, where the scan pins of the north edge
-# come down. The best banks get the M5 blockage too. The blockages follow the grid, which
+# memories to the straps and turn on M7. The same holds in the strips above and below them, where M3 is blocked.
+# M5 stays open within 2 um of a memory's pin edge. No scan pin of the north edge can stand over a column, since the
+# chains place their pins over their end flip-flops and the columns hold no rows. The best banks get the M5 blockage
+# over them too. The blockages follow the grid, which
 # would leave out the straps under them.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -76,8 +77,11 @@ foreach inst [$block getInsts] {
     }
     set west [expr {[$box xMin] + ([$inst getOrient] eq "R0" ? $margin : 0)}]
     set east [expr {[$box xMax] - ([$inst getOrient] eq "MY" ? $margin : 0)}]
-    set south [expr {[[$inst getMaster] getName] eq "fakeram7_64x28" ? [$box yMin] : [$die yMin]}]
-    odb::dbObstruction_create $block [$tech findLayer M5] $west $south $east [$box yMax]
+    odb::dbObstruction_create $block [$tech findLayer M5] $west [$box yMin] $east [$box yMax]
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$box yMax] [$box xMax] [$die yMax]
+    }
 }
 
 write_db $build_dir/3_pdn.odb
