@@ -147,3 +147,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - not run
      - ``13_saturation_bound.rst``
+   * - 14
+     - ee851b1 from a clean checkout, stopped at the start of detailed routing
+     - global route
+     - -220.5
+     - -4,536.7
+     - +0.8
+     - 0
+     - not run
+     - not recorded
+     - ``14_memory_columns.rst``

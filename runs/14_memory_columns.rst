@@ -1,0 +1,140 @@
+Run 14: directional congestion, memory columns and the clock tree's far registers
+================================================================================
+
+Run 14 is ``make views`` from a clean checkout of ee851b1 with an empty build folder, at the default 8 threads. It ran synthesis, floorplan, supply grid, placement, clock tree and global route, and was stopped when detailed routing had just started, because the clock tree was found late behind the memory columns (below). The clock-tree stage was then started again in the same clone at 20e5e05, which changes only ``flow/cts.tcl``, so every stage before it was up to date by the content of its inputs. That second part is run 14b, and its figures are added below as far as it got.
+
+Congestion measure
+------------------
+
+The own congestion check now holds each routing direction to the limit: M2 with M4 for horizontal and M3 with M5 for vertical, against the tracks that global routing may fill after obstructions and the 25 % layer adjustment, at most 90 % in every gcell more than 2 um from a memory pin, anywhere in the block, with zero overflow. The figures of each layer stay in its report and are not held to the limit, because run 7 showed M2 alone above 90 % in about 7,000 gcells even at 30 % utilization and 10.8 % total use (global routing fills the few M2 tracks that the scan flip-flop leaves before it uses M4). On the global route of run 9, which runs 11 and 12 share::
+
+    routing directions, away from the memory pins (held to the limit)
+    direction   resource    demand     use    above   worst gcell
+    horizontal   1504803    489976  32.56%      171  100.0% gcell (739, 13) at (421.23, 7.41) um
+    vertical     1692395    370389  21.89%      140  100.0% gcell (713, 100) at (406.41, 57.00) um
+
+The self-test loads an M3 gcell over the IFFT 4 tracks past its capacity, and the check fails it as an overflow::
+
+    M3 gcell (417, 93) at (237.69, 53.01) um: 16 of 12 tracks, 4 over
+    check_congestion rejects the overloaded gcell as expected
+
+Hot spots of run 9
+------------------
+
+``doc/congestion_run12.png`` shows the 311 gcells (red horizontal, blue vertical) over the memories (grey). They fall into four groups.
+
+* A row of 64 horizontal gcells along the lower edge of profile bank 1 (x = 395 to 424 um, y = 9.7 um). The placer had put the selector's 256 read registers ``u_selector.word_1`` in the strip below that memory, between the memory's read pins on its west edge and the selector back end on the east side, so the read bus ran under the memory on M2 and M4.
+* Columns of vertical gcells over the memories (63 at x = 76.95 um over symbol bank 1, 46 over profile bank 1). M3 is blocked over a memory, and M5 keeps only about 4 of its 12 tracks per gcell there. Beside each pair of M5 supply straps a gcell keeps one or two tracks, and a single jog of a bus that crosses the memory on M6 filled it.
+* About 20 horizontal gcells along the upper edges of the profile banks, where buses from the power unit to the profile channel hug the memory.
+* About 70 horizontal gcells scattered over the IFFT and 15 in the profile channel, each with 18 to 23 nets crossing on M2 and M4. Most are select nets of ten loads that run 10 to 30 um east-west through the multiplier and multiplexer arrays, and M6 above them is nearly empty, since the router fills the lower layers first.
+
+Attempts
+--------
+
+Each attempt was judged on a global route of the placed database (no clock tree, the flow's layers and adjustment), which gave 172 horizontal and 136 vertical gcells on run 12's placement, close to the 171 and 140 of the full stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Placement
+     - Horizontal
+     - Vertical
+     - Note
+   * - run 12's placement
+     - 172
+     - 136
+     -
+   * - 1. no rows in the strips above and below the four tall memories, M5 straps at a pitch of 5.7 um
+     - 152
+     - 145
+     - the emptied strips drew the buses across profile bank 0 to its upper edge (54 gcells at y = 95.2 um), and the straps, meant to sit on gcell boundaries, missed them by 0.06 um and were put back
+   * - 1. as above, with M1 to M4 blocked in the strips and M5 over the memories
+     - 253
+     - 30
+     - the blockages stopped at the core edge, and the buses moved to the 1.08 um margin
+   * - 1. blockages from die edge to die edge, M5 also over the best banks
+     - 78
+     - 28
+     - IFFT 69 horizontal
+   * - 2. the third row of attempt 1 with a target density of 0.50
+     - 325
+     - 23
+     - IFFT 60 horizontal, the margin as in that row
+   * - 3. attempt 1 with target density 0.50 and two sites of padding
+     - 37
+     - 35
+     - IFFT 30 horizontal; 20 vertical beside M5 straps in the strips
+   * - 3. as above, M5 also blocked in the strips below the memories
+     - 35
+     - 27
+     - taken into the flow (ee851b1), run 14
+   * - 3. as above, M5 blocked in the whole column of each tall memory
+     - 38
+     - 12
+     - 7454f9a, after run 14; the vertical gcells beside the straps are gone
+
+The router's routability mode (``-routability_driven``, at its default target and at 0.70) changed no gcell, because its own estimate stayed below the target and it reverted. In the flow the four tall memories now stand in columns with no rows from the south edge of the die to the north edge, with M1 to M4 blocked for routing above and below them, and M5 blocked over every memory except within 2 um of its pin edge and in the strips above the tall memories, where the scan pins of the north edge can come down (``flow/floorplan.tcl``, ``flow/pdn.tcl``). Global placement runs at a target density of 0.50 with two sites of padding on each side (``flow/global_place.tcl``).
+
+Global route of run 14
+----------------------
+
+::
+
+    routing directions, away from the memory pins (held to the limit)
+    direction   resource    demand     use    above   worst gcell
+    horizontal   1769013    526149  29.74%       34  100.0% gcell (504, 40) at (287.28, 22.80) um
+    vertical     2034014    462299  22.73%       42  100.0% gcell (106, 63) at (60.42, 35.91) um
+
+``doc/congestion_run14.png`` shows what is left: 28 horizontal gcells over the IFFT and 5 in the profile channel, 10 vertical over the IFFT and 6 in the symbol channel, and 19 vertical gcells beside the M5 straps in the strips above and below the memories, where M5 was still open. Those 19 are removed by 7454f9a, which blocks M5 in the whole column. The IFFT's gcells are what limits the figure, since spreading the whole placement further costs wire and slack everywhere for a few dozen gcells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - gcells above 90 %, horizontal and vertical
+     - 171 and 140
+     - 34 and 42
+   * - gcells above 90 % on M2 alone (reported, not held)
+     - 9,286
+     - 7,580
+   * - setup WNS, ``func`` at SS, after placement
+     - +31.4 ps
+     - +0.1 ps
+   * - global-route wire length
+     - 712,466 um
+     - 856,222 um
+   * - cells and utilization after global route
+     - 100,227, 48.6 %
+     - 101,441, 48.9 %
+
+The placement's spreading cost 20 % more wire and 31 ps of placed slack.
+
+Clock tree
+----------
+
+The clock-tree stage no longer puts a BUFx4 beside a register more than 45 um from its leaf. A register more than 30 um from its leaf buffer moves to the nearest leaf of its own tree within 20 um, or gets a leaf of its own fed from the net that feeds its old leaf (``cts_far_sinks.txt``). In run 14 twelve registers moved, 1.9 to 18.2 um from their new leaf, and one got a leaf of its own::
+
+    register                        leaf                        um  new_leaf                      um
+    u_combiner.stored[36]           clkbuf_leaf_353_clk_regs  60.8  clkbuf_leaf_352_clk_regs     5.9
+    u_ingest.queue_beam[0]          clkbuf_leaf_188_clk_regs  62.9  clkbuf_leaf_140_clk_regs    16.4
+    u_ring_node.is_reply            clkbuf_leaf_53_ring_clk   56.6  clkbuf_leaf_373_ring_clk     0.0
+
+The tree itself had a fault that the memory columns brought out. A level-5 buffer, ``clkbuf_5_23_0_clk_regs`` at (314.9, 79.4) um, drove 13 leaves 110 to 140 um away, east of profile bank 1, on one net. With M4 blocked across both profile bank columns and M5 over the memories, that net crossed them on M6 and M7, and at global route its leaves arrived up to 270 ps late (``u_selector.reset`` at 638.6 ps at SS, against about 370 ps for most registers). The ring node's ``is_reply``, on a leaf placed beside it and fed over 56 um, came 89 ps after the other ring registers. The global-route stage then read setup at -220.5 ps with 49 failing endpoints, so the run was stopped. Run 9's tree had similar long nets (128 um from ``clkbuf_5_19_0_clk_regs``), which could still use M4 and M5 across the strips.
+
+The clock-tree stage now buffers clock wires every 60 um (``repair_clock_nets -max_wire_length 60``, in place of the default 151 um), and a register's own leaf stands 25 um from it towards its old leaf, so that the long wire is split between the two nets (20e5e05).
+
+Run 14b
+-------
+
+Run 14b is the clock-tree stage of 20e5e05 and the later stages on run 14's placement. Its figures are in the README's status as far as it got before this record was written. No sign-off run was made on run 14 or 14b, so every figure above comes from the flow's own reports and the own congestion check.
+
+Not done
+--------
+
+* No layout of this flow has reached sign-off, and the committed views are still those of run 12.
+* The IFFT's scattered gcells were not removed. The remaining vertical gcells beside M5 straps in the north strips need the blockage to leave room for the scan pins there, which are placed only when the chains are stitched.
+* The early Liberty views and the saturation fault's single entry were checked on run 12's layout and build (``runs/13_saturation_bound.rst`` and ``views.txt``), not on this one.
