@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The block is not signed off. The layout is that of run 12, ``make signoff`` from a clean checkout with an empty build folder, whose hand-off views are committed. Up to the route it is the layout of run 9. Its ECO stage moves the registers that sat behind a far clock buffer to a nearer leaf of the clock tree (run 11 first did this on run 9's routed database, with the same result). Figures named run 12 are from that run: its flow, its views, its whole sign-off run, which ended ``SIGNOFF OPEN``, and its own checks. A figure that names an older run has not been measured again on run 9. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 12, ``make signoff`` from a clean checkout with an empty build folder, whose hand-off views are committed, and it is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it with the views of release 1.1.1 (run 15). Up to the route it is the layout of run 9. Its ECO stage moves the registers that sat behind a far clock buffer to a nearer leaf of the clock tree (run 11 first did this on run 9's routed database, with the same result). Figures named run 12 are from that run: its flow, its views, its whole sign-off run, which ended ``SIGNOFF OPEN`` on a planted fault that is now judged by a unit bench, and its own checks. A figure that names an older run has not been measured again on run 9. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -606,7 +606,7 @@ Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready`
 Not known or not yet measured
 -----------------------------
 
-* The sign-off run of run 12 ends ``SIGNOFF OPEN``. Every check of the layout and its timing passes, with data slew up to 0.283 ns at SS against 0.32 ns, clock slew up to 30.3 ps at TT against 60 ps, and the port registers of ``clk`` within 29.0 ps of the mean arrival at SS against 50 ps (``u_ingest.bank_wdata_0[116]``). The only open item is the planted saturation fault of the combiner, which the sign-off bench cannot reach and which is listed in ``signoff/pending``.
+* The release sign-off of run 15 passes every check. Data slew reaches 0.283 ns at SS against 0.32 ns, clock slew 30.3 ps at TT against 60 ps, and the port registers of ``clk`` lie within 29.0 ps of the mean arrival at SS against 50 ps (``u_ingest.bank_wdata_0[116]``).
 * The scan-chain polarity has not been printed for run 12 (the shift check passed with the polarity it traced).
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.

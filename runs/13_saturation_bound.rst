@@ -1,5 +1,5 @@
-Run 13: profile term bound and the saturation fault
-===================================================
+Run 13: profile term bound, the saturation fault and the early views
+====================================================================
 
 Run 13 is the testbench with its new check of the profile term bound, the self-test of that check, and a sign-off run of ``design``, ``bench`` and ``faults`` at commit fc6a777, whose RTL is that of 78a9cb3.
 
@@ -56,3 +56,57 @@ Sign-off
 ``signoff run signoff/prach.toml --only mutants,coverage -j 3`` at the same commit gave the figures of run 12: 29 of 30 mutants and 18 of 20 in control logic caught, with the same three survivors, and 99.8 % of lines and 99.3 % of branches covered. The saturating arm of ``rtl/prach_combiner.v`` line 157 is among the uncovered branches, as expected.
 
 No bench run reaches the bound itself, because the longest interval of any case has 11 kept repeats. Raising ``+terms_preload`` until each run fails gives its longest interval: 22 terms in the beams run, 6 in core_reset, 4 in shapes and 2 in the other seven runs, the workload included. The testbench cannot see the power of a term, so the limit of 2\ :sup:`27` per term rests on the 14-bit IFFT output alone. ``gatesim`` and the checks of the layout were not run.
+
+Early timing views
+------------------
+
+In a copy of run 12's build folder, the views stage of 08f0391 wrote ``prach_SS_early.lib`` and ``prach_FF_early.lib`` beside the late views, and every stage before it was up to date by content. The six views of run 12 were rebuilt byte for byte. ``write_timing_model`` gives each output only its latest clock-to-output, so each early view is the late one of its corner with every clock-to-output table moved down by the spread between the latest and the earliest arrival at its port. Its hold arcs already come from the earliest paths. ``views.txt`` compares the views, read as the top reads them (``-max`` late, ``-min`` early), with the layout's own timing, without derates and clock port drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 14 14 14
+
+   * - Corner
+     - Port
+     - Figure
+     - Layout (ps)
+     - Early view (ps)
+     - Late view (ps)
+   * - SS
+     - ``sc_ready``
+     - clock-to-output, min
+     - 527.6
+     - 528.6
+     - 630.5
+   * - SS
+     - ``rpt_valid``
+     - clock-to-output, min
+     - 463.2
+     - 463.8
+     - 559.8
+   * - SS
+     - ``sc_valid``
+     - hold
+     - 145.7
+     - 145.7
+     - 145.7
+   * - FF
+     - ``sc_ready``
+     - clock-to-output, min
+     - 311.3
+     - 311.8
+     - 354.6
+   * - FF
+     - ``rpt_valid``
+     - clock-to-output, min
+     - 282.4
+     - 282.7
+     - 338.9
+   * - FF
+     - ``ring_out_valid``
+     - clock-to-output, min
+     - 313.3
+     - 313.7
+     - 355.0
+
+Every probed figure (five inputs, five outputs and both clocks at each corner) agrees within 1.0 ps or 1 %. The check also requires each early view to equal its late view apart from the library name and clock-to-output values that are no later. ``make check-views-selftest`` fails on an SS early view that is the late one renamed (no table moved, and all five outputs late by up to 96 ps) and on an FF early view whose ``sc_valid`` hold is set to 60 ps. TT has no early view and is not used for hold. ``signoff run signoff/prach.toml --only rebuilt`` passed 8 of 8.

@@ -1,5 +1,5 @@
 Run 14: directional congestion, memory columns and the clock tree's far registers
-================================================================================
+=================================================================================
 
 Run 14 is ``make views`` from a clean checkout of ee851b1 with an empty build folder, at the default 8 threads. It ran synthesis, floorplan, supply grid, placement, clock tree and global route, and was stopped when detailed routing had just started, because the clock tree was found late behind the memory columns (below). The clock-tree stage was then started again in the same clone at 20e5e05, which changes only ``flow/cts.tcl``, so every stage before it was up to date by the content of its inputs. That second part is run 14b, and its figures are added below as far as it got.
 

@@ -157,3 +157,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - not recorded
      - ``14_memory_columns.rst``
+   * - 15
+     - d456a08, ``signoff run --release`` of run 12's layout
+     - sign-off, routed GDS
+     - +26.5
+     - 0
+     - +4.7
+     - 0
+     - 0 judged
+     - 14,518
+     - ``15_release_signoff.rst``
