@@ -130,7 +130,21 @@ The clock-tree stage now buffers clock wires every 60 um (``repair_clock_nets -m
 Run 14b
 -------
 
-Run 14b is the clock-tree stage of 20e5e05 and the later stages on run 14's placement. Its figures are in the README's status as far as it got before this record was written. No sign-off run was made on run 14 or 14b, so every figure above comes from the flow's own reports and the own congestion check.
+Run 14b is the clock-tree stage of 20e5e05 and the global route after it, on run 14's placement. ``repair_clock_nets -max_wire_length 60`` inserted 50 buffers in 22 clock nets. Eleven registers moved to a near leaf of their own tree, and ``u_ring_node.is_reply`` got a leaf of its own 25 um from it. The clock-tree report gave::
+
+    func   setup slow  WNS      0.47 ps  TNS          0.0 ps  failing endpoints 0
+    func   hold  fast  WNS     -6.24 ps  TNS        -47.2 ps  failing endpoints 13
+    Clock clk       455.9 source latency u_selector.reset$_DFF_P_/CLK ^
+    Clock ring_clk  394.8 source latency u_ring_node.is_reply$_DFF_P_/CLK ^
+                   -306.1 target latency u_ring_node.commit_tag[3]$_SDFFE_PP0P_/CLK ^
+
+``u_selector.reset`` is as late in run 12 (469.4 ps at global route), but ``is_reply`` still arrives 89 ps after the other ring registers, so moving its leaf towards the tree did not help, and the cause lies in the wire to its branch rather than in the load on the upper net. The global-route stage then stopped in setup repair, which started from -118.9 ps::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (357, 106) usage=65535 limit=3400
+
+The usage had underflowed in the incremental global route. 3999c0f takes the tree's non-default rules off its 16 root nets before routing, which follows the workaround that the sign-off command's closing notes give for a similar underflow (GRT-0183 on a clock net in repair). Its global route was started outside make on run 14b's clock-tree database as a test.
+
+Run 16 is ``make views`` from a clean checkout of aed754f with an empty build folder, which holds every change above and M5 blocked in the whole column (7454f9a). During its clock-tree stage the checkout was brought to 3999c0f, which changes only ``flow/global_route.tcl``. Its stages are kept in its build folder for the next session.
 
 Not done
 --------

@@ -167,3 +167,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0 judged
      - 14,518
      - ``15_release_signoff.rst``
+   * - 14b
+     - 20e5e05, clock tree and global route on run 14's placement
+     - clock tree (global route stopped, GRT-0229)
+     - +0.5
+     - 0
+     - -6.2
+     - not run
+     - not run
+     - not recorded
+     - ``14_memory_columns.rst``
+   * - 16
+     - aed754f from a clean checkout, brought to 3999c0f during the clock tree
+     - in progress
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_memory_columns.rst``
