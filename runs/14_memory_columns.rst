@@ -142,7 +142,18 @@ Run 14b is the clock-tree stage of 20e5e05 and the global route after it, on run
 
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (357, 106) usage=65535 limit=3400
 
-The usage had underflowed in the incremental global route. 3999c0f takes the tree's non-default rules off its 16 root nets before routing, which follows the workaround that the sign-off command's closing notes give for a similar underflow (GRT-0183 on a clock net in repair). Its global route was started outside make on run 14b's clock-tree database as a test.
+The usage had underflowed in the incremental global route. 3999c0f takes the tree's non-default rules off its 16 root nets before routing, which follows the workaround that the sign-off command's closing notes give for a similar underflow (GRT-0183 on a clock net in repair). Its global route, started outside make on run 14b's clock-tree database as a test, ran through without the error::
+
+    setup repair     -86.8 ps to +0.4 ps, 151 endpoints
+    hold repair      2,313 hold buffers (run 12: 2,109)
+    func   setup slow  WNS      7.04 ps  TNS          0.0 ps  failing endpoints 0
+    func   hold  fast  WNS     -5.57 ps  TNS         -9.9 ps  failing endpoints 2
+    Clock clk       524.9 source latency u_combiner.profile_wdata_0[150]$_SDFFCE_PP1P_/CLK ^
+                   -330.0 target latency u_profile_bank_1.u_macro/clk ^
+    Clock ring_clk  456.5 source latency u_ring_node.is_reply$_DFF_P_/CLK ^
+                   -359.1 target latency u_ring_node.commit_tag[3]$_SDFFE_PP0P_/CLK ^
+
+The directional congestion of that global route is 51 horizontal and 36 vertical gcells, with the supply grid of run 14 (M5 still open in the strips above the memories). The clock tree is not yet good enough: a profile-channel register arrives at 524.9 ps at SS, about 150 ps after most registers, and ``is_reply`` 97 ps after the other ring registers, so the own clock-tree check would miss its 100 ps skew limit on this tree. Where the late branches run across the memory columns, and why buffering them every 60 um did not pull them in, has not been found yet.
 
 Run 16 is ``make views`` from a clean checkout of aed754f with an empty build folder, which holds every change above and M5 blocked in the whole column (7454f9a). During its clock-tree stage the checkout was brought to 3999c0f, which changes only ``flow/global_route.tcl``. Its stages are kept in its build folder for the next session.
 
