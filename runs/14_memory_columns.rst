@@ -155,7 +155,47 @@ The usage had underflowed in the incremental global route. 3999c0f takes the tre
 
 The directional congestion of that global route is 51 horizontal and 36 vertical gcells, with the supply grid of run 14 (M5 still open in the strips above the memories). The clock tree is not yet good enough: a profile-channel register arrives at 524.9 ps at SS, about 150 ps after most registers, and ``is_reply`` 97 ps after the other ring registers, so the own clock-tree check would miss its 100 ps skew limit on this tree. Where the late branches run across the memory columns, and why buffering them every 60 um did not pull them in, has not been found yet.
 
-Run 16 is ``make views`` from a clean checkout of aed754f with an empty build folder, which holds every change above and M5 blocked in the whole column (7454f9a). During its clock-tree stage the checkout was brought to 3999c0f, which changes only ``flow/global_route.tcl``. Its stages are kept in its build folder for the next session.
+Run 16 is ``make views`` from a clean checkout of aed754f with an empty build folder, which holds every change above and M5 blocked in the whole column (7454f9a). During its clock-tree stage the checkout was brought to 3999c0f, which changes only ``flow/global_route.tcl``. Its placement and clock tree equal those of run 14b (the same figures in every report), since the supply grid's blockages do not enter either. Its global route gave::
+
+    func   setup slow  WNS     -9.89 ps  TNS         -9.9 ps  failing endpoints 1
+    func   hold  fast  WNS      0.10 ps  TNS          0.0 ps  failing endpoints 0
+    utilization 48.81 %  cells 100863  buffers 14495  SLVT 101 (0.1 %)
+    Clock clk       500.8 source latency u_selector.reset$_DFF_P_/CLK ^
+    routing directions, away from the memory pins (held to the limit)
+    direction   resource    demand     use    above   worst gcell
+    horizontal   1769775    524634  29.64%       55  100.0% gcell (485, 37) at (276.45, 21.09) um
+    vertical     2029588    459418  22.64%       26  100.0% gcell (106, 63) at (60.42, 35.91) um
+
+``doc/congestion_run16.png`` shows the 81 gcells: 47 horizontal over the IFFT and 6 in the profile channel, 18 vertical in the symbol channel and 5 over the IFFT, and none beside the M5 straps. Against run 14 the 2,359 hold buffers of the new tree add to the IFFT's gcells. Its later stages were left running, and the figures of this record stop at its global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at global route
+     - Run 12
+     - Run 14
+     - Run 16
+   * - gcells above 90 %, horizontal and vertical
+     - 171 and 140
+     - 34 and 42
+     - 55 and 26
+   * - setup WNS, ``func`` at SS
+     - +11.6 ps
+     - -220.5 ps
+     - -9.9 ps
+   * - hold WNS at FF
+     - +8.8 ps
+     - +0.8 ps
+     - +0.1 ps
+   * - cells, utilization
+     - 100,227, 48.6 %
+     - 101,441, 48.9 %
+     - 100,863, 48.8 %
+   * - wire length
+     - 712,466 um
+     - 856,222 um
+     - 855,431 um
 
 Not done
 --------

@@ -179,11 +179,11 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - ``14_memory_columns.rst``
    * - 16
      - aed754f from a clean checkout, brought to 3999c0f during the clock tree
-     - in progress
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - global route (later stages left running)
+     - -9.9
+     - -9.9
+     - +0.1
+     - 0
+     - not run
+     - not recorded
      - ``14_memory_columns.rst``
