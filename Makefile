@@ -124,10 +124,13 @@ $(CTS): $(BUILD_DIR)/cts.sha
 	@cat $(BUILD_DIR)/reports/cts_memories.txt $(BUILD_DIR)/reports/cts_far_sinks.txt $(BUILD_DIR)/reports/cts_func.txt $(BUILD_DIR)/reports/cts_shift.txt
 
 $(BUILD_DIR)/global_route.sha: $(CTS) FORCE
-	$(call stamp,$(CTS) flow/global_route.tcl flow/report.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,)
+	$(call stamp,$(CTS) flow/clock_columns.tcl flow/global_route.tcl flow/report.tcl $(COMMON) constraints/func.sdc \
+		constraints/shift.sdc,)
 
 $(GLOBAL_ROUTE): $(BUILD_DIR)/global_route.sha
 	$(call copy_scripts,global_route)
+	$(call run_stage,clock_columns,$(OPENROAD) $(STAGE_COPY)/global_route/flow/clock_columns.tcl)
+	@grep '^clock columns: [0-9]' $(LOG_DIR)/clock_columns.log
 	$(call run_stage,global_route,$(OPENROAD) $(STAGE_COPY)/global_route/flow/global_route.tcl)
 	$(call run_stage,report_global_route_func,env MODE=func STAGE=global_route REPORT_DB=7_global_route.odb \
 		REPORT_SPEF=7_global_route.spef $(OPENROAD) $(STAGE_COPY)/global_route/flow/report.tcl)

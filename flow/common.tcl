@@ -102,6 +102,43 @@ proc read_mode {mode {sdc ""}} {
     }
 }
 
+# driver instance of a net, or ""
+proc output_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
+# clock arrival in ps at a pin, for one clock and corner, or ""
+proc clock_latency {iterm clock corner} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# clock port at the root of a tree buffer or gate, through buffers and gates
+proc tree_of {inst} {
+    set guard 0
+    while {[incr guard] < 40} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [output_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst $driver
+    }
+    return ""
+}
+
 proc mean {values} {
     expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
 }

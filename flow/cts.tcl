@@ -13,25 +13,6 @@ estimate_parasitics -placement
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 
-proc output_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
-        }
-    }
-    return ""
-}
-
-proc clock_latency {iterm clock corner} {
-    sta::worst_slack_cmd max
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times $clock $corner]} {
-        return ""
-    }
-    return [expr {[dict get $times $clock $corner] * 1e12}]
-}
-
 # slow-corner latency in ps of every register clock pin of clk, by instance name
 proc register_latencies {} {
     set found {}
@@ -42,22 +23,6 @@ proc register_latencies {} {
         }
     }
     return $found
-}
-
-# clock port at the root of a tree buffer or gate, through buffers and gates
-proc tree_of {inst} {
-    set guard 0
-    while {[incr guard] < 40} {
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-        set net [$input getNet]
-        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-        set driver [output_driver $net]
-        if {$driver eq ""} { return "" }
-        set inst $driver
-    }
-    return ""
 }
 
 # a chain of BUFx12 repeaters from a driver's output to an input pin, one every $step um at most, on the straight

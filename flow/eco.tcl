@@ -139,14 +139,18 @@ eco_summary "func before"
 # slew and capacitance
 # Case analysis holds scan_en and test_mode constant, and repair_design passes over constant nets, so they are
 # released for it. In run 7 the test enables of the cloned gates left the route with 211 pins at up to 0.48 ns.
+# The margin of 20 % allows for the whole block's second route below: nets that cross a memory column change their
+# detour, and in run 17 two pins repaired here with 10 % ended 1 % and 16 % over the limit.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 eco_summary "func after slew repair"
 
 # hold
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5
+# Every wire is routed again below. In run 17 hold repaired to +5.1 ps here ended at -5.2 ps on the final layout
+# (two inputs of profile bank 1), so the margin is 10 ps.
+repair_timing -hold -hold_margin 10
 eco_summary "func after"
 
 # shift mode
@@ -155,7 +159,7 @@ eco_summary "func after"
 read_mode shift
 set_propagated_clock [all_clocks]
 eco_summary "shift before"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 eco_summary "shift after"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
 

@@ -49,39 +49,7 @@ add_pdn_connect -grid best_banks -layers {M8 M9} -cut_pitch {0.1 0.1}
 
 pdngen
 
-# memory columns
-# Registers placed in the strips under profile bank 1 drew its read bus through them, and the gcells along the
-# memory's lower edge ran full on M2 and M4 (run 9). Emptied of rows, the strips drew the buses that cross profile
-# bank 0 to its upper edge instead. So the columns of the tall memories hold no rows (floorplan.tcl) and no M1 to M4
-# routing from edge to edge, and buses cross them on M6 as planned. M5 over a memory keeps only about 4 of 12
-# tracks between the supply straps, and a single jog filled the gcells beside a strap, so signals leave M5 over the
-# memories to the straps and turn on M7. The same holds in the strips above and below them, where M3 is blocked.
-# M5 stays open within 2 um of a memory's pin edge. No scan pin of the north edge can stand over a column, since the
-# chains place their pins over their end flip-flops and the columns hold no rows. The best banks get the M5 blockage
-# over them too. The blockages follow the grid, which
-# would leave out the straps under them.
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set die [$block getDieArea]
-set margin [expr {round(2.0 * [$block getDefUnits])}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
-        foreach layer {M1 M2 M3 M4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$die yMin] [$box xMax] [$box yMin]
-            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMax] [$box xMax] [$die yMax]
-        }
-    }
-    set west [expr {[$box xMin] + ([$inst getOrient] eq "R0" ? $margin : 0)}]
-    set east [expr {[$box xMax] - ([$inst getOrient] eq "MY" ? $margin : 0)}]
-    odb::dbObstruction_create $block [$tech findLayer M5] $west [$box yMin] $east [$box yMax]
-    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
-        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$die yMin] [$box xMax] [$box yMin]
-        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$box yMax] [$box xMax] [$die yMax]
-    }
-}
+# The routing obstructions of the memory columns are set at the start of global routing (global_route.tcl),
+# since no stage before it reads them.
 
 write_db $build_dir/3_pdn.odb
