@@ -136,6 +136,182 @@ read_mode func
 set_propagated_clock [all_clocks]
 eco_summary "func before"
 
+# clock skew trimmed by sizing
+# Clock wires across the memory columns are longer than the clock-tree stage estimates, so with the routed parasitics
+# the spread of a clock's register arrivals is narrowed by sizing its buffers and gates, which leaves the wires as they
+# are. Run 17's routed layout read 127.8 ps on ring_clk, the three ring registers behind the repeaters across both
+# profile banks arriving last; three sizes up on that chain took it to 99.5 ps. While the trials run, the registers'
+# and memories' own arcs are disabled, so that only the clock network is timed again (8 s a round against 17 s).
+set ::buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+# the master one step up (step 1) or down (step -1) the ladder of a clock buffer or gate, or ""
+proc sized_master {inst step} {
+    if {![regexp {^((BUF|ICG)x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size kind vt]} {
+        return ""
+    }
+    set ladder [expr {$kind eq "BUF" ? $::buffer_ladder : $::gate_ladder}]
+    set index [lsearch -exact $ladder $size]
+    set next [expr {$index + $step}]
+    if {$index < 0 || $next < 0 || $next >= [llength $ladder]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster "[lindex $ladder $next]_ASAP7_75t_$vt"]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# slow-corner arrival in ps of each register clock pin of a clock, by instance
+proc register_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    set found {}
+    if {[dict exists $all $clock]} {
+        dict for {pin corners} [dict get $all $clock] {
+            dict set found [sta::sta_to_db_inst [$pin instance]] [expr {[dict get $corners slow] * 1e12}]
+        }
+    }
+    return $found
+}
+
+# registers clocked through a buffer or gate
+proc registers_below {cell} {
+    set found {}
+    set nets [list [[$cell findITerm [expr {[$cell findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} { continue }
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|ICG)} $master]} {
+                    set out [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]]
+                    if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                    lappend found $inst
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# ps by which registers lie outside the window of $target ps after the earliest and before the latest of a round
+proc excess_of {arrivals earliest latest target} {
+    set excess 0.0
+    foreach arrival [dict values $arrivals] {
+        set excess [expr {$excess + max(0.0, $arrival - $earliest - $target) + max(0.0, $latest - $target - $arrival)}]
+    }
+    return $excess
+}
+
+proc spread_of {arrivals} {
+    set values [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# clock buffers and gates from a register's clock pin up to the root, nearest first
+proc clock_path {inst depth} {
+    set path {}
+    set input [$inst findITerm CLK]
+    while {[llength $path] < $depth && $input ne "NULL" && [$input getNet] ne "NULL"} {
+        set driver [output_driver [$input getNet]]
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend path $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    }
+    return $path
+}
+
+# Registers arriving more than $target ps after the earliest pull the late side: the buffers and gates on their
+# clock paths (up to four levels) that serve most of them are tried one size up. Registers more than $target ps before
+# the latest pull the early side: their nearest buffer or gate is tried one size down. Of the trials that do not
+# widen the spread, the one that takes most off the sum of the registers' distances outside that window is kept, at
+# least 1 %, until the spread is within $target.
+proc trim_clock_skew {clock target channel} {
+    for {set round 0} {$round < 30} {incr round} {
+        set arrivals [register_arrivals $clock]
+        set spread [spread_of $arrivals]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+        puts [format "trim: %s round %d: %.1f to %.1f ps, spread %.1f ps" $clock $round $earliest $latest $spread]
+        if {$spread <= $target} {
+            break
+        }
+        set late {}
+        set early {}
+        dict for {inst arrival} $arrivals {
+            if {$arrival > $earliest + $target} {
+                foreach cell [clock_path $inst 4] { dict incr late $cell }
+            }
+            if {$arrival < $latest - $target} {
+                foreach cell [clock_path $inst 1] { dict incr early $cell }
+            }
+        }
+        set trials {}
+        foreach {side step count} [list $late 1 10 $early -1 6] {
+            set ranked {}
+            dict for {cell number} $side { lappend ranked [list $cell $number] }
+            foreach entry [lrange [lsort -integer -decreasing -index 1 $ranked] 0 [expr {$count - 1}]] {
+                lappend trials [list [lindex $entry 0] $step]
+            }
+        }
+        set excess [excess_of $arrivals $earliest $latest $target]
+        set best ""
+        set best_excess [expr {0.99 * $excess}]
+        foreach trial $trials {
+            lassign $trial cell step
+            set master [sized_master $cell $step]
+            if {$master eq ""} { continue }
+            # only the registers below the cell are timed again in a trial
+            set old [$cell getMaster]
+            $cell swapMaster $master
+            set trial_arrivals $arrivals
+            foreach inst [registers_below $cell] {
+                if {[dict exists $trial_arrivals $inst]} {
+                    set arrival [clock_latency [$inst findITerm CLK] $clock slow]
+                    if {$arrival ne ""} { dict set trial_arrivals $inst $arrival }
+                }
+            }
+            set after [spread_of $trial_arrivals]
+            set after_excess [excess_of $trial_arrivals $earliest $latest $target]
+            $cell swapMaster $old
+            if {$after <= $spread + 0.1 && $after_excess < $best_excess} {
+                set best [list $cell $master $after]
+                set best_excess $after_excess
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best cell master after
+        puts $channel [format "%-10s %-40s %-24s -> %-24s spread %.1f -> %.1f ps, outside the window %.0f -> %.0f ps" \
+            $clock [$cell getName] [[$cell getMaster] getName] [$master getName] $spread $after $excess $best_excess]
+        $cell swapMaster $master
+    }
+    set arrivals [register_arrivals $clock]
+    puts $channel [format "%-10s spread %.1f ps after %d rounds" $clock [spread_of $arrivals] $round]
+}
+
+set trimmed {}
+foreach cell [concat [all_registers -edge_triggered] [get_cells -filter "ref_name =~ fakeram*" *]] {
+    if {![string match ICG* [get_property $cell ref_name]]} {
+        lappend trimmed $cell
+    }
+}
+set_disable_timing $trimmed
+set channel [open $report_dir/eco_clock_skew.txt w]
+foreach clock {clk ring_clk} {
+    trim_clock_skew $clock 95.0 $channel
+}
+close $channel
+unset_disable_timing $trimmed
+eco_summary "func after clock sizing"
+
 # slew and capacitance
 # Case analysis holds scan_en and test_mode constant, and repair_design passes over constant nets, so they are
 # released for it. In run 7 the test enables of the cloned gates left the route with 211 pins at up to 0.48 ns.
@@ -147,6 +323,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 eco_summary "func after slew repair"
 
 # hold
+# setup, where the sizing or the slew repair left a miss
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+eco_summary "func after setup repair"
+
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 # Every wire is routed again below. In run 17 hold repaired to +5.1 ps here ended at -5.2 ps on the final layout
 # (two inputs of profile bank 1), so the margin is 10 ps.
