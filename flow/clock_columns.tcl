@@ -56,8 +56,9 @@ set columns [lsort -integer -index 0 $columns]
 # and a port buffer's registers across symbol bank 1 at 69 ps of clock slew). Two steps take out what crossings they
 # can before the route. A clock buffer beside a column whose wires cross fewer columns on the other side moves there.
 # Then each clock pin fed across a column from a buffer is fed from a buffer of the same tree on its own side within
-# 40 um (60 um for a buffer's input), whose arrival plus its wire (0.3 ps/um) comes within 20 ps of the pin's arrival
-# by the placement estimate.
+# 30 um of a register, 40 um of a clock gate or 60 um of a buffer's input, whose arrival plus its wire (0.3 ps/um)
+# comes within 20 ps of the pin's arrival by the placement estimate. A register stays within the 30 um of its leaf
+# that the ECO's guard allows (run 18 fed eight registers from leaves 31 to 38 um away, and the ECO moved them).
 # What stays across is listed in global_route_clock_columns.txt.
 proc column_region {x columns} {
     set region 0
@@ -208,7 +209,8 @@ foreach term [crossing_clock_pins $columns] {
     }
     lassign [pin_xy $term] x y
     set region [column_region $x $columns]
-    set reach [expr {[string match BUF* [[$inst getMaster] getName]] ? 60.0 : 40.0}]
+    set master [[$inst getMaster] getName]
+    set reach [expr {[string match BUF* $master] ? 60.0 : ([string match ICG* $master] ? 40.0 : 30.0)}]
     set best ""
     set best_score 20.0
     dict for {buffer entry} $buffer_arrivals {
