@@ -207,3 +207,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 6 router violations
      - not recorded
      - ``17_clock_tree_columns.rst``
+   * - 18
+     - run 17's clock-tree database, then c8d8a5a from the global route
+     - global route
+     - +3.5
+     - 0
+     - -16.0
+     - 0
+     - not run
+     - not recorded
+     - ``18_clock_columns.rst``
+   * - 18
+     - as above, 94536f7 from the ECO
+     - final layout (flow's extraction)
+     - +4.7
+     - 0
+     - +8.2
+     - 0
+     - 0 router violations
+     - 14,662
+     - ``18_clock_columns.rst``
+   * - 18
+     - as above, sign-off command at 94536f7
+     - final layout; every check passes but ``record`` (against run 12's figures)
+     - +4.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 14,662
+     - ``18_clock_columns.rst``
