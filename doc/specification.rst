@@ -325,7 +325,7 @@ The plan's estimate counted one inverter per flip-flop separately, so its rows a
    * - 424.84 to 468.29
      - Selector back end, best banks, reporter
 
-The columns of the four tall memories hold no rows from the die's south edge to its north edge, and M1 to M4 are blocked for routing in the strips above and below each of them, as over the memory itself. Buses therefore cross a memory column on M6 over its whole height instead of crowding into the strips. M5 over each memory is left to the supply straps that tie its M4 bars into the mesh, except within 2 um of its pin edge, so vertical jogs over a memory are made on M7. Between two straps M5 keeps only about 4 of its 12 tracks over a memory, and a single jog there filled the gcells beside a strap. The best banks get the same M5 blockage.
+The columns of the four tall memories hold no rows from the die's south edge to its north edge, and M1 to M4 are blocked for routing in the strips above and below each of them, as over the memory itself. Buses therefore cross a memory column on M6 over its whole height instead of crowding into the strips. M5 over each memory is left to the supply straps that tie its M4 bars into the mesh, so vertical jogs over a memory are made on M7. Every layer stays open within 2 um of a memory's pin edge, in the strips too, so that the wires of its outermost pins and the ports beside a column keep their spacing to the blockages (run 17 left six spacing violations where the blockages reached that edge). Between two straps M5 keeps only about 4 of its 12 tracks over a memory, and a single jog there filled the gcells beside a strap. The best banks get the same M5 blockage.
 
 Pins: the subcarrier stream on the south edge under the symbol channel; reports and ring output on the east edge; ring input, ``ring_clk`` and ``ring_rst_n`` on the west edge; ``clk``, ``rst_n`` and the test pins on the north edge, scan pins above their chains. Signals are routed on M2 to M7, and M1 holds only the cells' own shapes and rails. M8 and M9 carry only power.
 
@@ -345,6 +345,8 @@ Clock structure
 ``clk`` enters at the middle of the north edge and feeds a tree built along the 400 um strip. The memories have a typical-only timing view, derated by 10 % at sign-off, so the 256x256 clock-to-output of 218 ps counts as 240 ps late and 196 ps early. They need 50 ps of setup and hold at their inputs. Their clock pins are fed about 60 ps ahead of their interface registers, each through a BUFx12 of its own beside the pin (the clock pin is 25 fF), so that hold at the macro inputs is met by skew rather than by buffers. ``ring_clk`` enters on the west edge and feeds only the ring node and the ring side of the configuration transfer.
 
 The RTL has three clock gates (IFFT, selector, reporter), and the IFFT gate alone stops 9,410 registers. A single gate would need a tree of its own, seven levels deep, which arrives about 400 ps after the free-running registers. Before the tree is built, the flow therefore splits the registers of each gate into groups of at most 24 by recursive bisection of their positions, and gives every group its own ICGx3 at its centroid, with the same enable and test enable. The tree then treats the 648 gates as sinks, and gated and free registers end at the same depth. The tree is built from the two clock ports with BUFx4 to BUFx12, with the wire load of M5. The memories are taken off the tree while it is built and hung on it afterwards, a few levels above the leaf buffer nearest to them, where their clock arrives closest to 60 ps ahead of their interface registers. Where no level gives that lead, hold at the macro inputs is repaired with delay cells. Every register ends within 30 um of a leaf buffer of its own tree. A register that the tree leaves farther away is moved to the nearest leaf of the same tree within 20 um, or gets a leaf of its own beside it, fed from the net that feeds its old leaf, so that it keeps the depth of the tree.
+
+A clock wire that crosses a tall memory's column can use only M6 and M7 there, where M6 carries the buses, so it is routed much longer than the straight wire that the tree is built against. Before global routing, a clock buffer beside a column moves to the side where fewer of its wires cross a column, and a clock pin fed across a column is fed instead from a buffer of the same tree on its own side with about the same arrival (within 30 um of a register, 40 um of a clock gate, 60 um of a buffer). Only the upper branches of the tree and the few taps that no buffer on their side can match still cross. After routing, the spread of each clock's register arrivals is narrowed to 95 ps where sizing its buffers and gates can do it, with the routed parasitics, before hold is repaired.
 
 Timing plan
 -----------
