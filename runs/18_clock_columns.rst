@@ -178,3 +178,20 @@ The own checks that ``make signoff`` runs after the sign-off command were run on
      - 0.92 and 0.96 %
      - 0.91 and 0.97 %
      -
+
+Run 19: the clean build of d418261
+----------------------------------
+
+Run 19 is ``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean checkout of d418261 with an empty build folder, at the default thread counts. Its placement reports equal run 17's, and its clock-columns step gave the same counts as run 18 (125 clock pins across, 10 buffers moved, 82 fed from their own side, 23 kept), with every register now fed from a leaf within 30 um. Its stages to the final layout gave (flow's reports)::
+
+    global route   func setup slow WNS 2.09 ps, hold fast WNS -16.03 ps (3 endpoints), 100,649 cells, 857,495 um
+    route          0 violations (1,733 s)
+    eco: func before: setup -13.3 ps, hold -2.3 ps, 18 slew and 0 capacitance violations
+    eco: func after: setup 1.3 ps, hold 10.0 ps, 0 slew and 0 capacitance violations
+    eco: 804 cells added, 73 changed, 1644 nets changed
+    ECO register-move step: no register moved (eco_clock_sinks.txt lists none)
+    clock sizing: ring_clk spread 94.6 ps after 4 rounds
+    eco route      0 violations (1,465 s)
+    final  func setup slow WNS 0.06 ps, hold fast WNS 5.53 ps; shift setup 794.52 ps, hold 5.53 ps
+
+Its views, sign-off run and own checks had not ended when this record was written, so the run is not recorded in the run table yet. The ECO's setup repair aims at 0 ps, and the second route of the whole block after it took 1.2 ps off here (3.2 ps in run 18).
