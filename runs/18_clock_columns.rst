@@ -190,7 +190,7 @@ Run 19 is ``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean checkout o
     eco: func after: setup 1.3 ps, hold 10.0 ps, 0 slew and 0 capacitance violations
     eco: 804 cells added, 73 changed, 1644 nets changed
     ECO register-move step: no register moved (eco_clock_sinks.txt lists none)
-    clock sizing: ring_clk spread 94.6 ps after 4 rounds
+    clock sizing (routed parasitics): clk 116.9 to 96.8 ps, ring_clk 121.8 to 94.6 ps
     eco route      0 violations (1,465 s)
     final  func setup slow WNS 0.06 ps, hold fast WNS 5.53 ps; shift setup 794.52 ps, hold 5.53 ps
 
