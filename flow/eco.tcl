@@ -324,7 +324,9 @@ eco_summary "func after slew repair"
 
 # hold
 # setup, where the sizing or the slew repair left a miss
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+# Every wire is routed again below, which took 3.2 ps of setup slack in run 18 and 1.2 ps in run 19 (final +0.06 ps
+# after a repair to 0 ps), so the repair aims at 10 ps.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 eco_summary "func after setup repair"
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
