@@ -194,4 +194,4 @@ Run 19 is ``make signoff SIGNOFF_ARGS="-j 12 --record"`` from a clean checkout o
     eco route      0 violations (1,465 s)
     final  func setup slow WNS 0.06 ps, hold fast WNS 5.53 ps; shift setup 794.52 ps, hold 5.53 ps
 
-Its views, sign-off run and own checks had not ended when this record was written, so the run is not recorded in the run table yet. The ECO's setup repair aims at 0 ps, and the second route of the whole block after it took 1.2 ps off here (3.2 ps in run 18).
+Run 19 stopped while it wrote its views, when the machine that ran it was stopped, and its build folder was not kept. Its views, sign-off run and own checks never ran, so it has no row in the run table. The ECO's setup repair aimed at 0 ps, and the second route of the whole block after it took 1.2 ps off here (3.2 ps in run 18). Commit 2ac1a76 moves that repair's aim to 10 ps, and run 20 builds the release from a clean checkout of it.
