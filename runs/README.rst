@@ -237,3 +237,33 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,662
      - ``18_clock_columns.rst``
+   * - 19
+     - clean checkout of d418261
+     - final layout (flow's extraction); stopped in the view stage, no build kept
+     - +0.1
+     - 0
+     - +5.5
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``18_clock_columns.rst``
+   * - 20
+     - clean checkout of 2ac1a76, ``make signoff``
+     - global route
+     - +2.1
+     - 0
+     - -16.0
+     - 0
+     - not run
+     - not recorded
+     - ``20_release.rst``
+   * - 20
+     - as above, sign-off command with ``--record``
+     - sign-off, routed GDS; every check passes but ``rebuilt`` (views of run 12 committed)
+     - +7.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,661
+     - ``20_release.rst``
