@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The layout is that of run 20, ``make signoff`` from a clean checkout of 2ac1a76 with an empty build folder, whose hand-off views are committed (release 1.2). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 20 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 20. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 20, ``make signoff`` from a clean checkout of 2ac1a76 with an empty build folder, whose hand-off views are committed, and it is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it at e362123 (run 21, release 1.2). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 20 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 20. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -606,7 +606,7 @@ Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready`
 Not known or not yet measured
 -----------------------------
 
-* The sign-off run of run 20 passes every check but ``rebuilt``, which compared run 12's committed views. Data slew reaches 0.305 ns at SS against 0.32 ns, clock slew 34.3 ps at TT against 60 ps, and the port registers of ``clk`` lie within 40.1 ps of the mean arrival at SS against 50 ps (``u_selector.offset_3[5]``).
+* The release sign-off of run 21 passes every check. Data slew reaches 0.305 ns at SS against 0.32 ns, clock slew 34.3 ps at TT against 60 ps, and the port registers of ``clk`` lie within 40.1 ps of the mean arrival at SS against 50 ps (``u_selector.offset_3[5]``).
 * The scan-chain polarity has not been printed for run 20 (the shift check passed with the polarity it traced).
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.

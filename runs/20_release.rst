@@ -51,7 +51,17 @@ The sign-off run of ``make signoff`` (``-j 12 --record``, about 45 minutes) pass
 
 Commit e362123 then committed the views and ``runs/signoff.csv`` of this run.
 
-``signoff run signoff/prach.toml --release`` on e362123, with the build of run 20, had not ended when this record was written.
+Run 21 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checkout of e362123 whose build folder is run 20's (55 minutes, with the own checks of run 20 running beside it for its first minutes)::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 370 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_correlation_cycles=128 synth_cells=92544 die_area_um2=49050 core_area_um2=47815 cell_area_um2=14661
+             wire_length_um=6.7997e+05 power_mw=70.166 period_ns=1 setup_slack_ns=0.007643 hold_slack_ns=0.004987
+             timed_endpoints=65718 exceptions=16 excepted_endpoints=944 max_delays_ns=1
+    SIGNOFF PASS prach: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal run 20's. Release 1.2 is tagged ``v1.2`` at e362123.
 
 Own checks
 ----------

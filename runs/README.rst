@@ -267,3 +267,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,661
      - ``20_release.rst``
+   * - 21
+     - e362123 on run 20's build, ``signoff run --release``
+     - sign-off, routed GDS; ``SIGNOFF PASS`` (release 1.2)
+     - +7.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 14,661
+     - ``20_release.rst``
