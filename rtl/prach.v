@@ -69,22 +69,15 @@ module prach (
     );
 
     // ring node and configuration transfer
-    wire        ring_out_valid_q;
-    wire [3:0]  staged_repeats;
-    wire        staged_two_occasions;
-    wire [2:0]  staged_roots;
-    wire [7:0]  staged_cs_size;
-    wire [15:0] staged_threshold;
-    wire [31:0] staged_roots_low;
-    wire [31:0] staged_roots_high;
-    wire [7:0]  staged_tag;
-    wire        commit_pending;
-    wire        snapshot_load;
-    wire        transfer_busy;
-    wire [31:0] status_word;
-    wire [31:0] status_correlations;
-    wire [31:0] status_correlation_cycles;
-    wire [31:0] status_correlation_gaps;
+    wire         ring_out_valid_q;
+    wire [103:0] commit_set;
+    wire         commit_pending;
+    wire         snapshot_load;
+    wire         transfer_busy;
+    wire [31:0]  status_word;
+    wire [31:0]  status_correlations;
+    wire [31:0]  status_correlation_cycles;
+    wire [31:0]  status_correlation_gaps;
 
     prach_ring_node u_ring_node (
         .clk(ring_clk),
@@ -93,14 +86,7 @@ module prach (
         .ring_in_data(ring_in_data),
         .ring_out_valid(ring_out_valid_q),
         .ring_out_data(ring_out_data),
-        .sweep_repeats(staged_repeats),
-        .sweep_two_occasions(staged_two_occasions),
-        .sweep_roots(staged_roots),
-        .window_cs_size(staged_cs_size),
-        .threshold(staged_threshold),
-        .roots_low(staged_roots_low),
-        .roots_high(staged_roots_high),
-        .commit_tag(staged_tag),
+        .commit_set(commit_set),
         .commit_pending(commit_pending),
         .snapshot_load(snapshot_load),
         .transfer_busy(transfer_busy),
@@ -112,6 +98,8 @@ module prach (
 
     wire [103:0] config_word;
     wire         config_valid;
+    wire         config_load;
+    wire         config_hold;
     wire [7:0]   sweeps;
     wire [7:0]   abandoned;
     wire [31:0]  correlations;
@@ -121,14 +109,7 @@ module prach (
     prach_config_sync u_config_sync (
         .ring_clk(ring_clk),
         .ring_rst(ring_rst),
-        .staged_repeats(staged_repeats),
-        .staged_two_occasions(staged_two_occasions),
-        .staged_roots(staged_roots),
-        .staged_cs_size(staged_cs_size),
-        .staged_threshold(staged_threshold),
-        .staged_roots_low(staged_roots_low),
-        .staged_roots_high(staged_roots_high),
-        .staged_tag(staged_tag),
+        .commit_set(commit_set),
         .commit_pending(commit_pending),
         .snapshot_load(snapshot_load),
         .transfer_busy(transfer_busy),
@@ -140,6 +121,8 @@ module prach (
         .rst(rst),
         .config_word(config_word),
         .config_valid(config_valid),
+        .config_load(config_load),
+        .config_hold(config_hold),
         .sweeps(sweeps),
         .abandoned(abandoned),
         .correlations(correlations),
@@ -184,6 +167,8 @@ module prach (
         .sc_beam(sc_beam),
         .config_valid(config_valid),
         .config_word(config_word),
+        .config_load(config_load),
+        .config_hold(config_hold),
         .cleared(cleared),
         .bank_ce_0(ingest_ce[0]),
         .bank_we_0(ingest_we[0]),

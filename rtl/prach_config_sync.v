@@ -2,14 +2,7 @@ module prach_config_sync (
     input  wire         ring_clk,
     input  wire         ring_rst,
 
-    input  wire [3:0]   staged_repeats,
-    input  wire         staged_two_occasions,
-    input  wire [2:0]   staged_roots,
-    input  wire [7:0]   staged_cs_size,
-    input  wire [15:0]  staged_threshold,
-    input  wire [31:0]  staged_roots_low,
-    input  wire [31:0]  staged_roots_high,
-    input  wire [7:0]   staged_tag,
+    input  wire [103:0] commit_set,
     input  wire         commit_pending,
     output reg          snapshot_load,
     output wire         transfer_busy,
@@ -24,6 +17,8 @@ module prach_config_sync (
 
     output reg  [103:0] config_word,
     output reg          config_valid,
+    output wire         config_load,
+    input  wire         config_hold,
 
     input  wire [7:0]   sweeps,
     input  wire [7:0]   abandoned,
@@ -37,7 +32,7 @@ module prach_config_sync (
     // ring side of the configuration handshake
     reg          initial_transfer;
     reg          config_request;
-    reg  [103:0] snapshot;
+    reg  [104:0] snapshot;
     wire         config_acknowledge_seen;
     wire         config_wanted_seen;
 
@@ -64,13 +59,15 @@ module prach_config_sync (
     assign transfer_busy = ~ring_idle;
 
     // the snapshot changes only while no request is up, one ring cycle
-    // before the request rises
+    // before the request rises. bit 104 marks a transfer that started after
+    // the core asked for one, so it holds every commit made before the ask.
     always @(posedge ring_clk) begin
         if (snapshot_load) begin
+            snapshot[104] <= config_wanted_seen;
             if (commit_pending)
-                snapshot <= {staged_tag, staged_roots_high, staged_roots_low, staged_threshold, staged_cs_size, staged_roots, staged_two_occasions, staged_repeats};
+                snapshot[103:0] <= commit_set;
             else if (initial_transfer)
-                snapshot <= RESET_CONFIG;
+                snapshot[103:0] <= RESET_CONFIG;
         end
     end
 
@@ -85,19 +82,32 @@ module prach_config_sync (
         .q(config_request_seen)
     );
 
-    wire config_take = config_request_seen & ~config_acknowledge;
+    // a take waits while the ingest still holds beats taken under the
+    // configuration before the current one
+    wire config_take = config_request_seen & ~config_acknowledge & ~config_hold;
+    wire config_answer = config_take & snapshot[104];
 
+    // until the answer arrives, a transfer is acknowledged and not loaded
+    assign config_load = config_take & (config_valid | snapshot[104]);
+
+    // the ask rises in the first cycle after the core reset, so that no
+    // transfer started during the reset can answer it
     always @(posedge clk) begin
         if (rst) begin
             config_acknowledge <= 1'b0;
-            config_wanted <= 1'b1;
+            config_wanted <= 1'b0;
             config_valid <= 1'b0;
         end
         else begin
-            config_acknowledge <= config_request_seen;
             if (config_take)
+                config_acknowledge <= 1'b1;
+            else if (!config_request_seen)
+                config_acknowledge <= 1'b0;
+            if (config_answer)
                 config_wanted <= 1'b0;
-            if (config_take)
+            else if (!config_valid)
+                config_wanted <= 1'b1;
+            if (config_answer)
                 config_valid <= 1'b1;
         end
     end
@@ -105,12 +115,12 @@ module prach_config_sync (
     always @(posedge clk) begin
         if (rst)
             config_word[103:96] <= 8'd0;
-        else if (config_take)
+        else if (config_load)
             config_word[103:96] <= snapshot[103:96];
     end
 
     always @(posedge clk) begin
-        if (config_take)
+        if (config_load)
             config_word[95:0] <= snapshot[95:0];
     end
 
@@ -181,11 +191,20 @@ module prach_config_sync (
 
     wire status_take = status_request_seen & ~status_acknowledge;
 
+    // the first snapshot after a ring reset can be older than the reset, so
+    // it is acknowledged and dropped
+    reg  status_fresh;
+
     always @(posedge ring_clk) begin
-        if (ring_rst)
+        if (ring_rst) begin
             status_acknowledge <= 1'b0;
-        else
+            status_fresh <= 1'b0;
+        end
+        else begin
             status_acknowledge <= status_request_seen;
+            if (status_take)
+                status_fresh <= 1'b1;
+        end
     end
 
     always @(posedge ring_clk) begin
@@ -195,7 +214,7 @@ module prach_config_sync (
             status_correlation_cycles <= 32'd0;
             status_correlation_gaps <= 32'd0;
         end
-        else if (status_take) begin
+        else if (status_take && status_fresh) begin
             status_word <= status_snapshot[31:0];
             status_correlations <= status_snapshot[63:32];
             status_correlation_cycles <= status_snapshot[95:64];

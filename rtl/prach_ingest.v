@@ -12,6 +12,8 @@ module prach_ingest (
 
     input  wire         config_valid,
     input  wire [103:0] config_word,
+    input  wire         config_load,
+    output wire         config_hold,
     input  wire         cleared,
 
     output wire         bank_ce_0,
@@ -60,11 +62,13 @@ module prach_ingest (
     reg [31:0] in_data;
     reg [8:0]  in_tags;
 
+    wire port_take = sc_valid & sc_ready & ~rst;
+
     always @(posedge clk) begin
         if (reset)
             in_valid <= 1'b0;
         else
-            in_valid <= sc_valid & sc_ready & ~rst;
+            in_valid <= port_take;
         in_data <= sc_data;
         in_tags <= {sc_repeat, sc_occasion, sc_polarization, sc_beam};
     end
@@ -93,6 +97,7 @@ module prach_ingest (
     end
 
     wire [2:0] fill = count + {2'd0, in_valid} + {2'd0, sc_ready};
+    wire [2:0] held = count + {2'd0, in_valid} - {2'd0, pop} + {2'd0, port_take};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -110,6 +115,31 @@ module prach_ingest (
             sc_ready <= config_valid & cleared & (fill <= 3'd3);
         end
     end
+
+    // configuration of the buffered beats
+    // a sweep uses the configuration held at the port edge that took its first
+    // beat. beats taken before the last load are counted from the head, and the
+    // next load waits until they have left, so one earlier copy is enough.
+    reg [103:0] config_previous;
+    reg [2:0]   previous_beats;
+
+    always @(posedge clk) begin
+        if (config_load)
+            config_previous <= config_word;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            previous_beats <= 3'd0;
+        else if (config_load)
+            previous_beats <= held;
+        else if (pop && previous_beats != 3'd0)
+            previous_beats <= previous_beats - 3'd1;
+    end
+
+    assign config_hold = previous_beats != 3'd0;
+
+    wire [103:0] head_config = config_hold ? config_previous : config_word;
 
     // sweep state
     reg [1:0]  mode;
@@ -273,8 +303,8 @@ module prach_ingest (
     always @(posedge clk) begin
         if (start_sweep) begin
             sweep_slot <= free_slot;
-            sweep_last_repeat <= config_word[3:0];
-            sweep_two_occasions <= config_word[4];
+            sweep_last_repeat <= head_config[3:0];
+            sweep_two_occasions <= head_config[4];
             beam <= head_beam;
         end
         else if (take && repeat_start) begin
@@ -288,9 +318,9 @@ module prach_ingest (
 
     always @(posedge clk) begin
         if (start_sweep && !free_slot)
-            slot_config_0 <= config_word;
+            slot_config_0 <= head_config;
         if (start_sweep && free_slot)
-            slot_config_1 <= config_word;
+            slot_config_1 <= head_config;
     end
 
     // bank and slot ownership

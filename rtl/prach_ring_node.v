@@ -1,29 +1,22 @@
 module prach_ring_node (
-    input  wire        clk,
-    input  wire        rst,
+    input  wire         clk,
+    input  wire         rst,
 
-    input  wire        ring_in_valid,
-    input  wire [47:0] ring_in_data,
-    output reg         ring_out_valid,
-    output reg  [47:0] ring_out_data,
+    input  wire         ring_in_valid,
+    input  wire [47:0]  ring_in_data,
+    output reg          ring_out_valid,
+    output reg  [47:0]  ring_out_data,
 
-    output reg  [3:0]  sweep_repeats,
-    output reg         sweep_two_occasions,
-    output reg  [2:0]  sweep_roots,
-    output reg  [7:0]  window_cs_size,
-    output reg  [15:0] threshold,
-    output reg  [31:0] roots_low,
-    output reg  [31:0] roots_high,
-    output reg  [7:0]  commit_tag,
-    output reg         commit_pending,
+    output reg  [103:0] commit_set,
+    output reg          commit_pending,
 
-    input  wire        snapshot_load,
-    input  wire        transfer_busy,
+    input  wire         snapshot_load,
+    input  wire         transfer_busy,
 
-    input  wire [31:0] status_word,
-    input  wire [31:0] status_correlations,
-    input  wire [31:0] status_correlation_cycles,
-    input  wire [31:0] status_correlation_gaps
+    input  wire [31:0]  status_word,
+    input  wire [31:0]  status_correlations,
+    input  wire [31:0]  status_correlation_cycles,
+    input  wire [31:0]  status_correlation_gaps
 );
 
     localparam [3:0] COMMAND_WRITE       = 4'h1;
@@ -45,6 +38,16 @@ module prach_ring_node (
     localparam [7:0] ADDRESS_CORRELATION_GAPS   = 8'h13;
 
     localparam [31:0] BLOCK_ID = 32'h50524301;
+
+    // staged configuration
+    reg [3:0]  sweep_repeats;
+    reg        sweep_two_occasions;
+    reg [2:0]  sweep_roots;
+    reg [7:0]  window_cs_size;
+    reg [15:0] threshold;
+    reg [31:0] roots_low;
+    reg [31:0] roots_high;
+    reg [7:0]  commit_tag;
 
     // input stage
     reg        beat_valid;
@@ -180,8 +183,15 @@ module prach_ring_node (
         end
     end
 
-    // a commit in the cycle the snapshot is taken stays pending
+    // the set of the last commit, as staged when the commit was handled
     wire commit_write = write_accepted & (address == ADDRESS_COMMIT);
+
+    always @(posedge clk) begin
+        if (commit_write)
+            commit_set <= {value[7:0], roots_high, roots_low, threshold, window_cs_size, sweep_roots, sweep_two_occasions, sweep_repeats};
+    end
+
+    // a commit in the cycle the snapshot is taken stays pending
 
     always @(posedge clk) begin
         if (rst)
