@@ -9,11 +9,13 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 IFFT_LANES ?= 2
 UTILIZATION ?= 46
 ASPECT ?= 4.5
+# core of the outline frozen with the RTL, 467.26 x 102.33 um
+FROZEN_CORE_AREA ?= 47815
 THREADS ?= 8
 ROUTE_THREADS ?= 14
 SIGNOFF_ARGS ?= -j 12
 SLANG_ARGS ?=
-export BUILD_DIR RTL_FILES IFFT_LANES UTILIZATION ASPECT THREADS SLANG_ARGS
+export BUILD_DIR RTL_FILES IFFT_LANES UTILIZATION ASPECT FROZEN_CORE_AREA THREADS SLANG_ARGS
 
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
@@ -76,7 +78,7 @@ $(SYNTH): $(BUILD_DIR)/synth.sha
 	@cat $(BUILD_DIR)/reports/synth_units.txt
 
 $(BUILD_DIR)/floorplan.sha: $(SYNTH) FORCE
-	$(call stamp,$(SYNTH) flow/floorplan.tcl $(COMMON),UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT))
+	$(call stamp,$(SYNTH) flow/floorplan.tcl $(COMMON),UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) FROZEN_CORE_AREA=$(FROZEN_CORE_AREA))
 
 $(FLOORPLAN): $(BUILD_DIR)/floorplan.sha
 	$(call copy_scripts,floorplan)

@@ -221,7 +221,11 @@ set final_layout 0
 lay_out_core $core_area
 set tap_area [expr {[placed_area] - $cell_area - $macro_area}]
 clear_core
-set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+set derived_core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+
+# the outline was frozen with the RTL, and a later RTL change keeps it
+set core_area $::env(FROZEN_CORE_AREA)
+puts [format "floorplan: core area %.1f um2 derived, %.1f um2 frozen" $derived_core_area $core_area]
 set final_layout 1
 lassign [lay_out_core $core_area] die_width die_height core_width core_height
 
