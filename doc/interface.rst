@@ -59,7 +59,7 @@ Ports
      - in
      - 3
      - ``clk``
-     - Receive beam of the repeat.
+     - Receive beam of the repeat, any value from 0 to 7.
    * - ``rpt_valid``
      - out
      - 1
@@ -253,7 +253,7 @@ Each beat that arrives leaves exactly two ``ring_clk`` cycles later: a beat samp
 Registers
 ~~~~~~~~~
 
-Configuration registers are staged in the ring node. A write changes only the staged value. A write to ``COMMIT`` makes the staged set, with the tag written, the next configuration to be sent to the core. Reads return the staged value. Fields not listed read 0 and ignore writes.
+Configuration registers are staged in the ring node. A write changes only the staged value. A write to ``COMMIT`` makes the staged set, as it stands when the write is handled and with the tag written, the next configuration to be sent to the core. Reads return the staged value. Fields not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ Configuration registers are staged in the ring node. A write changes only the st
      - ``STATUS``
      - RO
      - 0
-     - ``CORE_TAG`` [7:0]: tag of the configuration the core holds, 0 while ``CONFIGURED`` is 0. ``CONFIGURED`` [8]: the core holds a configuration. ``SWEEPS`` [23:16]: sweeps reported since core reset, modulo 256. ``ABANDONED`` [31:24]: sweeps abandoned since core reset, modulo 256.
+     - ``CORE_TAG`` [7:0]: tag of the configuration the core holds, 0 while ``CONFIGURED`` is 0. ``CONFIGURED`` [8]: the core holds a configuration. ``SWEEPS`` [23:16]: sweeps whose last report has been offered since core reset, modulo 256. ``ABANDONED`` [31:24]: sweeps abandoned since core reset, modulo 256.
    * - 0x11
      - ``CORRELATIONS``
      - RO
@@ -322,14 +322,16 @@ Configuration registers are staged in the ring node. A write changes only the st
 
 A correlation completes in the cycle in which the last word of its profile is written. ``CORRELATION_CYCLES`` divided by ``CORRELATION_GAPS`` is the mean correlation period, which is 128 at two IFFT lanes.
 
-The status registers 0x10 to 0x13 are copies of core counters. The core sends all four as one snapshot, and a new snapshot follows as soon as the previous one has been taken, so a read returns values at most about 1 us old. Two reads can come from different snapshots. While the ring node is in reset and until the first snapshot after it arrives, they read 0.
+The status registers 0x10 to 0x13 are copies of core counters. The core sends all four as one snapshot, and a new snapshot follows as soon as the previous one has been taken, so a read returns values at most about 1 us old. While the core is in reset, they keep the last snapshot from before it. Two reads can come from different snapshots. While the ring node is in reset and until the first snapshot taken after it arrives, they read 0. The ring node drops the first snapshot that arrives after its reset, because the core can have taken that one before the reset ended.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write to ``COMMIT`` sets ``PENDING``. When no transfer is under way, the ring node copies the staged set and the tag into its snapshot, clears ``PENDING`` and requests a transfer. The core copies the snapshot into its committed configuration when it sees the request, and acknowledges. The snapshot is not changed from request to acknowledge. The ring node also requests a transfer of the unchanged snapshot when its own reset ends, and when the core asks for one after a core reset.
+A write to ``COMMIT`` records the staged set with the tag written and sets ``PENDING``. A staged write after it changes only the staged register. When no transfer is under way, the ring node copies the recorded set into its snapshot, clears ``PENDING`` and requests a transfer. The core copies the snapshot into its committed configuration when it sees the request, and acknowledges. The snapshot is not changed from request to acknowledge. The ring node also requests a transfer of the unchanged snapshot when its own reset ends, and when the core asks for one after a core reset.
 
-The ingest copies the committed configuration into a sweep slot when it takes the first beat of repeat 0 of a sweep, and the sweep uses that copy until its last report. The tag in every report of a sweep is the tag of that copy. A sweep therefore uses exactly one committed set, never part of one.
+The core asks for a transfer in the first ``clk`` cycle after its reset ends. Only a transfer that the ring node starts after it has seen the ask answers it, so the answer holds the last set committed before the ask. The core acknowledges a transfer that started earlier without copying it, and it reports ``CONFIGURED`` 1 and raises ``sc_ready`` only once it has copied the answer.
+
+A sweep uses the configuration that the core holds at the ``clk`` edge that takes the first beat of its repeat 0, also when that beat then waits in the input buffer. The ingest copies that configuration into a sweep slot when the sweep starts, and the sweep uses the copy until its last report. The tag in every report of a sweep is the tag of that copy. A sweep therefore uses exactly one committed set, never part of one. To keep this with one earlier copy, the core copies a transfer only after every beat taken before its previous copy has left the input buffer, so a transfer can wait while the input buffer is stalled.
 
 Contention and ordering
 -----------------------
@@ -349,18 +351,18 @@ Contention and ordering
    * - A ring write while a configuration transfer is under way.
      - The staged register changes at once. The core sees it only after a later write to ``COMMIT``.
    * - A write to ``COMMIT`` while a transfer is under way.
-     - ``PENDING`` is set and the new set is sent when the transfer ends. Several commits during one transfer are sent once, with the last tag and the staged values at the time the snapshot is taken.
+     - ``PENDING`` is set and the new set is sent when the transfer ends. Several commits during one transfer are sent once, with the last tag and the set as staged at the last of those commits.
    * - A ring write and the first beat of a sweep in the same period.
      - The sweep uses the committed configuration the core holds at the edge that takes its first beat. A transfer in flight takes effect at the next sweep.
    * - A kept repeat arrives while both symbol banks hold repeats not yet correlated.
      - ``sc_ready`` falls once the input buffer is full. No beat is lost.
    * - A new sweep arrives while two sweeps are in flight.
-     - The first beat waits in the input buffer until the older sweep has been reported or cleared.
+     - The first beat waits in the input buffer until the last report of the older sweep has been offered or the sweep has been cleared.
    * - ``rpt_ready`` is held low.
      - The reporter waits. The next selection waits for the reporter, correlation waits for the selection, and ``sc_ready`` falls once the input buffer is full. No report is lost or repeated.
    * - A read of a status register while a snapshot arrives.
      - The read returns the value before or after the update. The order is free.
-   * - A request arrives at the ring node during its reset.
+   * - A request arrives at the ring node during its reset or at one of the first two ``ring_clk`` edges after ``ring_rst_n`` rises.
      - It is dropped without a reply.
 
 Resets
@@ -368,7 +370,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Its clock must run while it is held. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The resets can be asserted in any order and at any time, together or alone.
 
-A core reset alone discards every sweep in flight and every report not yet taken. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls, before the next edge of ``clk``. After the reset the core clears both best banks (64 cycles) and asks the ring node for the configuration. ``sc_ready`` rises once both are done, and the first sweep after it uses the last set committed on the ring before the request, with its tag. The status counters restart from 0. The ring node and its registers are not affected.
+A core reset alone discards every sweep in flight and every report not yet taken. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls, before the next edge of ``clk``. After the reset the core clears both best banks (64 cycles) and asks the ring node for the configuration. ``sc_ready`` rises once both are done, and the first sweep after it uses the last set committed on the ring before the request, with its tag. Commits during the core reset are legal. A core reset alone starts no transfer, so ``COMMIT`` reads ``BUSY`` 0 during it unless a commit, or a transfer from before it, is under way. The status counters restart from 0. The ring node and its registers are not affected.
 
 A ring reset alone returns every ring register to its reset value and drops beats in the node. ``ring_out_valid`` falls when ``ring_rst_n`` falls. When the reset ends, the ring node sends its reset configuration (tag 0) to the core, or the newly committed set if ``COMMIT`` is written before that transfer starts, and sweeps whose first beat is taken after the core has copied it use that configuration. Sweeps in flight keep theirs. Core traffic goes on throughout.
 

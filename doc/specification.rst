@@ -190,9 +190,9 @@ Clocks and resets
 
 There is no generated or divided clock. The only crossings are between the ring node and the core, in ``prach_config_sync``:
 
-* Configuration. A four-phase handshake (request from the ring node, acknowledge from the core) over the ring node's snapshot, which is held from request to acknowledge. The idle state, request and acknowledge both low, is the reset state of both sides. The core copies the snapshot once for each request it sees through its synchronizer.
-* Configuration request. After a core reset the core raises a level that asks the ring node for a transfer, and drops it when a transfer has completed.
-* Status. The same four-phase handshake in the other direction, over a snapshot of the four status counters held by the core.
+* Configuration. A four-phase handshake (request from the ring node, acknowledge from the core) over the ring node's snapshot, which is held from request to acknowledge. The idle state, request and acknowledge both low, is the reset state of both sides. The core acknowledges each request it sees through its synchronizer once, and copies the snapshot then unless it is still waiting for the answer to its ask. The snapshot carries a bit that marks a transfer started after the ring node saw the ask.
+* Configuration request. In the first cycle after a core reset the core raises a level that asks the ring node for a transfer, and drops it when it copies a transfer marked as the answer.
+* Status. The same four-phase handshake in the other direction, over a snapshot of the four status counters held by the core. The ring node acknowledges the first request after its own reset without copying, because that snapshot can be older than the reset.
 
 Each control signal crosses through ``prach_sync``. Held data crosses without a synchronizer and is sampled only while its request is seen high, so it is stable for at least two cycles of the receiving clock before it is used. The data paths are bounded to one ``clk`` period in the constraints.
 
@@ -218,7 +218,7 @@ Clock gates stop the IFFT delay lines and stage registers while no correlation i
 Configuration transfer outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only a write to ``COMMIT`` starts a transfer of newly staged values, so a sweep never sees a configuration that is half written. A transfer copies the snapshot in one ``clk`` edge. A core reset alone leaves the ring node's snapshot in place, and the core asks for it again, so the configuration survives. A ring reset alone returns the staged set and the snapshot to their reset values, and the ring node sends that set (tag 0) when its reset ends. Neither outcome depends on how many writes came before the reset or on the phase of a handshake at that moment.
+Only a write to ``COMMIT`` starts a transfer of newly staged values, and it sends the set as staged when the write was handled, so a sweep never sees a configuration that is half written. A transfer copies the snapshot in one ``clk`` edge. The ingest keeps the configuration before the last copy for the beats taken before that copy, and the core copies the next transfer only after they have left the input buffer, so a sweep uses the configuration held when its first beat was taken. A core reset alone leaves the ring node's snapshot and recorded commit in place, and the core asks again after the reset, so it gets the last set committed before the ask, including commits made during the reset. A ring reset alone returns the staged set and the snapshot to their reset values, and the ring node sends that set (tag 0) when its reset ends. Neither outcome depends on how many writes came before the reset or on the phase of a handshake at that moment.
 
 Floorplan
 ---------
