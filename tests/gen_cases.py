@@ -640,9 +640,60 @@ def ring_reset():
     return run
 
 
+def reports_under(run, record, content):
+    """Reports of a record run alone under one content, for checks of the generator."""
+    block = pm.Block()
+    block.config = run.contents[content]
+    for entry in record.entries:
+        for beat in entry.beats(record.occasions, run.samples):
+            block.feed(*beat)
+    return [w for _, _, words in block.finished for w in words]
+
+
+def commit_order():
+    """Commits against the staged writes around them, and the set a waiting sweep takes.
+
+    Contents 1 to 4 are what the staged registers hold in the steps of the commit cases: a set on
+    root 61, the same set on root 25, on root 34, and on root 34 with threshold 0xFFFF. Only root 25
+    finds the clean preamble of record 0. Contents 5 and 6 share N and O and differ in R, W, T and
+    the roots, so that record 1 reports differently under them."""
+    run = Run("commit_order", [config(repeats=2, occasions=1, roots=[61], width=32, threshold=100),
+                               config(repeats=2, occasions=1, roots=[25], width=32, threshold=100),
+                               config(repeats=2, occasions=1, roots=[34], width=32, threshold=100),
+                               config(repeats=2, occasions=1, roots=[34], width=32, threshold=0xFFFF),
+                               config(repeats=2, occasions=1, roots=[97], width=64, threshold=25),
+                               config(repeats=2, occasions=1, roots=[113, 61], width=16, threshold=40)])
+    clean = run.sweep(2, [3, 3], [(0, 25, 70, 2500.0, 3, 0.4)], noise=False)
+    scene = [(0, 97, 150, 2200.0, 5, 0.2), (0, 113, 40, 2400.0, 5, 1.1), (0, 61, 100, 2000.0, 5, 2.0)]
+    waiting = run.sweep(5, [5, 5], scene)
+    run.add(waiting.entries, 1, [6])
+    run.solve()
+    assert run.detections(clean)
+    for content in (1, 3, 4):
+        assert not [w for w in reports_under(run, clean, content) if w >> 60 == 1], content
+    assert run.detections(waiting) and run.detections(run.records[2])
+    assert reports_under(run, waiting, 5) != reports_under(run, waiting, 6)
+    return run
+
+
+def after_reset():
+    """A small sweep that reports differently under each of four sets, for the trials around core resets,
+    and a sweep of one repeat, which is only reported, for counting sweeps across a ring reset."""
+    run = Run("after_reset", small_configs(SMALL[:4]) + [config(repeats=1, occasions=1, roots=[25])])
+    preambles = [(0, u, d, 3000.0, 3, 0.3 * d) for u, d in ((25, 40), (34, 90), (61, 150), (97, 200))]
+    trial = run.sweep(1, [3, 3], preambles, shift=6, variants=[1, 2, 3, 4])
+    counted = run.sweep(5, [3], [])
+    run.solve()
+    found = [tuple(trial.expected[content][0]) for content in range(1, 5)]
+    assert len(set(found)) == 4 and all(run.detections(trial, content) for content in range(1, 5))
+    assert counted.expected[5][0] == [pm.end_report(0, 0, 0)]
+    return run
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    for build in (workload, stalls, beams, shapes, edges, malformed, ring, commits, core_reset, ring_reset):
+    for build in (workload, stalls, beams, shapes, edges, malformed, ring, commits, core_reset, ring_reset,
+                  commit_order, after_reset):
         run = build()
         run.write()
         reports = sum(len(r.expected[c][0]) for r in run.records for c in r.expected)
