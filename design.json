@@ -72,7 +72,8 @@
       "+test=ring +seed=6",
       "+test=commits +seed=7",
       "+test=core_reset +seed=8",
-      "+test=ring_reset +seed=9"
+      "+test=ring_reset +seed=9",
+      "+test=commit_order +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

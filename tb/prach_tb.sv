@@ -81,6 +81,9 @@ module prach_tb;
     logic [63:0] expected [0:MAX_REPORTS-1];
 
     string test = "workload";
+    // the case of a run with several, named in a failure, and the one case to run alone (+case=NAME)
+    string case_name = "";
+    string only_case = "";
     int seed = 1;
     real clk_period = 1.0;
     real ring_period = 10.0;
@@ -98,7 +101,8 @@ module prach_tb;
     function automatic void fail(input string why);
         if (!finished) begin
             finished = 1;
-            $display("BENCH FAIL %s (test %s, %0.3f ns, clk cycle %0d, ring cycle %0d)", why, test, $realtime, cycle, ring_cycle);
+            $display("BENCH FAIL %s%s (test %s, %0.3f ns, clk cycle %0d, ring cycle %0d)",
+                     case_name == "" ? "" : {"case ", case_name, ": "}, why, test, $realtime, cycle, ring_cycle);
             $finish;
         end
     endfunction
@@ -440,6 +444,15 @@ module prach_tb;
         data = reply[31:0];
     endtask
 
+    // waits for the reply to a beat sent with ring_send
+    task automatic ring_wait_reply(input logic [11:0] seq, output logic [31:0] data);
+        for (int k = 0; k < 4000 && ring_state[seq] == 0; k++)
+            @(posedge ring_clk);
+        if (ring_state[seq] != 1)
+            fail($sformatf("ring beat %0d got no reply", seq));
+        data = ring_reply[seq][31:0];
+    endtask
+
     task automatic wait_ring(input int count);
         repeat (count) @(posedge ring_clk);
     endtask
@@ -478,6 +491,12 @@ module prach_tb;
         for (int k = 0; k < extra; k++)
             ring_write(WINDOW, staged[WINDOW]);
     endtask
+
+    function automatic int new_tag();
+        int tag = next_tag;
+        next_tag = next_tag == 255 ? 1 : next_tag + 1;
+        return tag;
+    endfunction
 
     task automatic commit_tag_now(output int tag);
         tag = next_tag;
@@ -523,6 +542,7 @@ module prach_tb;
     bit     sent_full [0:MAX_SENT-1];
     realtime sent_time [0:MAX_SENT-1];
     int     sent_floor [0:MAX_SENT-1];
+    int     sent_tag [0:MAX_SENT-1];
     int     started = 0;
     int     entry_now = -1;
     int     entry_beats = 0;
@@ -813,6 +833,7 @@ module prach_tb;
         if (rx_pos == 0) begin
             int found;
             rx_tag = word[59:52];
+            sent_tag[rx_slot] = rx_tag;
             found = find_commit(rx_tag, sent_time[rx_slot], sent_floor[rx_slot]);
             if (found < 0)
                 fail($sformatf("record %0d: report tag %0d is no commit made before the first beat and not older than commit %0d",
@@ -1472,11 +1493,145 @@ module prach_tb;
         check_status(0);
     endtask
 
+    // runs of several cases
+
+    // names the case that follows, and tells whether to run it (+case=NAME runs that case alone)
+    function automatic bit begin_case(input string name);
+        case_name = name;
+        return only_case == "" || only_case == name;
+    endfunction
+
+    // With no transfer under way, a commit sends the set as staged when the node takes the COMMIT write.
+    // Contents 1 to 4 differ only in ROOTS_LOW and THRESHOLD, and only content 2 finds record 0.
+    task automatic commit_idle();
+        logic [11:0] seq [0:3];
+        logic [31:0] value;
+        int tag;
+        int slot;
+        bit cut;
+        configure(1);
+        wait_idle_transfer();
+        tag = new_tag();
+        // four consecutive ring edges: the roots of content 2, COMMIT, then the roots and threshold of content 4
+        ring_send({WRITE, 4'h0, ROOTS_LOW, content_word(2, 3)}, seq[0]);
+        ring_send({WRITE, 4'h0, COMMIT, 32'(tag)}, seq[1]);
+        ring_send({WRITE, 4'h0, ROOTS_LOW, content_word(4, 3)}, seq[2]);
+        ring_send({WRITE, 4'h0, THRESHOLD, content_word(4, 2)}, seq[3]);
+        ring_wait_reply(seq[3], value);
+        wait_core_tag(tag);
+        slot = started;
+        send_record(0, cut);
+        wait_reports();
+        if (sent_tag[slot] != tag)
+            fail($sformatf("the sweep after tag %0d reached the core reports tag %0d", tag, sent_tag[slot]));
+    endtask
+
+    // A commit made while a transfer is under way is sent when it ends, with the set as staged at that commit.
+    task automatic commit_in_transfer();
+        logic [11:0] seq [0:7];
+        logic [31:0] value;
+        int tag_first;
+        int tag;
+        int slot;
+        bit cut;
+        wait_no_pending();
+        stage(1, 0);
+        wait_idle_transfer();
+        tag_first = new_tag();
+        tag = new_tag();
+        // one beat at each ring edge: COMMIT starts a transfer, the roots of content 2 two edges later,
+        // COMMIT again two edges after that, and the roots of content 3 three edges later
+        ring_send({WRITE, 4'h0, COMMIT, 32'(tag_first)}, seq[0]);
+        ring_send({READ, 4'h0, COMMIT, 32'h0}, seq[1]);
+        ring_send({WRITE, 4'h0, ROOTS_LOW, content_word(2, 3)}, seq[2]);
+        ring_send({READ, 4'h0, COMMIT, 32'h0}, seq[3]);
+        ring_send({WRITE, 4'h0, COMMIT, 32'(tag)}, seq[4]);
+        ring_send({READ, 4'h0, COMMIT, 32'h0}, seq[5]);
+        ring_send({READ, 4'h0, COMMIT, 32'h0}, seq[6]);
+        ring_send({WRITE, 4'h0, ROOTS_LOW, content_word(3, 3)}, seq[7]);
+        ring_wait_reply(seq[5], value);
+        if (value[7:0] != tag || !value[8])
+            fail($sformatf("COMMIT reads %h right behind the commit of tag %0d, expected PENDING behind the transfer of tag %0d",
+                           value, tag, tag_first));
+        ring_wait_reply(seq[7], value);
+        wait_core_tag(tag);
+        slot = started;
+        send_record(0, cut);
+        wait_reports();
+        if (sent_tag[slot] != tag)
+            fail($sformatf("the sweep after tag %0d reached the core reports tag %0d", tag, sent_tag[slot]));
+    endtask
+
+    // A sweep uses the set that the core holds when its first beat is taken, though that beat then waits
+    // in the input buffer while a later commit reaches the core.
+    task automatic first_beat();
+        int tag_held;
+        int tag;
+        int slot;
+        int later;
+        longint committed;
+        bit cut;
+        configure(5);
+        tag_held = commit_tag[commits - 1];
+        align();
+        ready_mode = READY_HELD;
+        rpt_ready = 0;
+        send_record(1, cut);
+        send_record(1, cut);
+        slot = started;
+        fork
+            send_record(1, cut);
+            begin
+                longint since;
+                while (started <= slot || sent_time[slot] == 0)
+                    @(posedge clk);
+                since = cycle;
+                while (sc_ready && cycle - since < 2000)
+                    @(posedge clk);
+                if (sc_ready)
+                    fail("bench: sc_ready stays high with both sweep slots busy and the reports held");
+                wait_clk(2000);
+                stage(6, 0);
+                commit_tag_now(tag);
+                committed = cycle;
+                wait_core_tag(tag);
+                if (sent_full[slot])
+                    fail("bench: the third sweep was taken whole before the new set reached the core");
+                wait_clk(3000 - (cycle - committed));
+                ready_mode = READY_HIGH;
+            end
+        join
+        wait_reports();
+        if (sent_tag[slot] != tag_held)
+            fail($sformatf("a sweep whose first beat was taken while the core held tag %0d reports tag %0d",
+                           tag_held, sent_tag[slot]));
+        later = started;
+        send_record(2, cut);
+        wait_reports();
+        if (sent_tag[later] != tag)
+            fail($sformatf("a sweep whose first beat was taken after tag %0d reached the core reports tag %0d",
+                           tag, sent_tag[later]));
+    endtask
+
+    task automatic test_commit_order();
+        pace = PACE_FULL;
+        ready_mode = READY_HIGH;
+        if (begin_case("commit_idle"))
+            commit_idle();
+        if (begin_case("commit_in_transfer"))
+            commit_in_transfer();
+        if (begin_case("first_beat"))
+            first_beat();
+        case_name = "";
+        check_status(0);
+    endtask
+
     // main
 
     initial begin : main
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("case=%s", only_case));
         void'($value$plusargs("period_ns=%f", clk_period));
         // starts every term count higher, for the self-test of the bound
         void'($value$plusargs("terms_preload=%d", terms_preload));
@@ -1515,6 +1670,7 @@ module prach_tb;
             "commits": test_commits();
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
+            "commit_order": test_commit_order();
             default: fail($sformatf("unknown test %s", test));
         endcase
         finish();
