@@ -73,7 +73,8 @@
       "+test=commits +seed=7",
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
-      "+test=commit_order +seed=10"
+      "+test=commit_order +seed=10",
+      "+test=after_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -392,6 +392,13 @@ module prach_tb;
         ring_cycle++;
     end
 
+    // whether the node sampled each beat while rst_n was low
+    bit in_core_reset [0:4095];
+
+    always @(posedge ring_clk)
+        if (ring_in_valid)
+            in_core_reset[presented_seq] = !rst_n;
+
     // ring driver
     always @(posedge ring_clk) begin
         #(ring_drive);
@@ -497,6 +504,17 @@ module prach_tb;
         next_tag = next_tag == 255 ? 1 : next_tag + 1;
         return tag;
     endfunction
+
+    // queues the five configuration registers of a content and a commit, one beat at each ring edge
+    task automatic queue_set(input int content, output int tag, output logic [11:0] first, output logic [11:0] last);
+        for (int k = 0; k < 5; k++) begin
+            ring_send({WRITE, 4'h0, 8'(SWEEP + k), content_word(content, k)}, last);
+            if (k == 0)
+                first = last;
+        end
+        tag = new_tag();
+        ring_send({WRITE, 4'h0, COMMIT, 32'(tag)}, last);
+    endtask
 
     task automatic commit_tag_now(output int tag);
         tag = next_tag;
@@ -1626,6 +1644,151 @@ module prach_tb;
         check_status(0);
     endtask
 
+    // One core reset with the first beat of a sweep offered from its release. During the reset the ring
+    // writes and commits sets contents (0 to 2), or with none reads COMMIT at every ring edge.
+    // The first sweep must report the tag of the last commit before the reset ended.
+    task automatic core_reset_trial(input int trial, input int sets);
+        logic [11:0] first [0:1];
+        logic [11:0] last [0:1];
+        logic [11:0] reads [$];
+        int tags [0:1];
+        int expect_tag;
+        int content;
+        int hold;
+        int spare;
+        int lead;
+        int slot;
+        bit cut;
+        wait_reports();
+        wait_idle_transfer();
+        expect_tag = commit_tag[commits - 1];
+        content = content_of_staged();
+        // rst_n low 80 to 220 cycles, long enough for the writes, released at each phase of ring_clk in turn
+        hold = sets == 2 ? 140 + (trial * 37) % 81 : 80 + (trial * 37) % 141;
+        spare = hold / 10 - 6 * sets - 3;
+        lead = sets > 0 && spare > 0 ? (trial * 5) % (spare + 1) : 0;
+        @(posedge ring_clk);
+        wait_clk(trial % 10);
+        #(clk_period * ($urandom_range(90, 5) / 100.0));
+        fork
+            core_reset_now(hold);
+            begin
+                wait_ring(lead);
+                for (int n = 0; n < sets; n++) begin
+                    content = content % 4 + 1;
+                    queue_set(content, tags[n], first[n], last[n]);
+                end
+                if (sets == 0)
+                    for (int n = 0; n <= hold / 10; n++) begin
+                        logic [11:0] seq;
+                        ring_send({READ, 4'h0, COMMIT, 32'h0}, seq);
+                        reads.push_back(seq);
+                    end
+            end
+        join
+        slot = started;
+        send_record(0, cut);
+        if (cut)
+            fail("record cut off");
+        wait_reports();
+        for (int n = 0; n < sets; n++)
+            if (!in_core_reset[first[n]] || !in_core_reset[last[n]])
+                fail($sformatf("bench: trial %0d wrote a set outside the core reset", trial));
+        if (sets > 0)
+            expect_tag = tags[sets - 1];
+        if (sent_tag[slot] != expect_tag)
+            fail($sformatf("trial %0d, rst_n low %0d cycles with %0d commits: the first sweep after the core reset reports tag %0d, the last commit before it ended was tag %0d",
+                           trial, hold, sets, sent_tag[slot], expect_tag));
+        foreach (reads[n]) begin
+            logic [31:0] value;
+            ring_wait_reply(reads[n], value);
+            if (in_core_reset[reads[n]] && value[9:8] != 2'b00)
+                fail($sformatf("trial %0d: COMMIT reads %h (BUSY %b, PENDING %b) in a core reset with no commit, read %0d of %0d",
+                               trial, value, value[9], value[8], n, reads.size()));
+        end
+    endtask
+
+    // The status registers are copies of core counters: after a ring reset they read 0 until the first
+    // snapshot after it, never a copy from before it. Record 1 is a sweep of one repeat, which is only
+    // reported, so that the sweeps are counted well over 1 us before the reset ends.
+    task automatic ring_reset_status();
+        logic [31:0] value;
+        logic [11:0] reads [$];
+        realtime fall;
+        int shown = 0;
+        bit cut;
+        ready_mode = READY_HIGH;
+        configure(5);
+        core_reset(8);
+        send_record(1, cut);
+        wait_reports();
+        for (int k = 0; k < 400; k++) begin
+            ring_read(STATUS, value);
+            if (value[23:16] == 1)
+                break;
+        end
+        if (value[23:16] != 1)
+            fail($sformatf("STATUS %h never shows the one sweep reported", value));
+        // the fabric waits 8 ring cycles after its last request before the reset
+        wait_ring(8);
+        #(ring_drive);
+        ring_rst_n = 0;
+        fall = $realtime;
+        for (int n = 0; n < 3; n++) begin
+            send_record(1, cut);
+            if (cut)
+                fail("record cut off");
+        end
+        wait_reports();
+        if ($realtime > fall + 2000)
+            fail("bench: the three sweeps are reported less than 1.8 us before the ring reset ends");
+        #(fall + 3800 - $realtime);
+        ring_rst_n = 1;
+        // beats sampled at the first two edges after the release are dropped: the first read is sampled at the third
+        @(posedge ring_clk);
+        #(ring_drive + 1);
+        for (int n = 0; n < 150; n++) begin
+            logic [11:0] seq;
+            ring_send({READ, 4'h0, STATUS, 32'h0}, seq);
+            reads.push_back(seq);
+        end
+        foreach (reads[n]) begin
+            ring_wait_reply(reads[n], value);
+            if (shown == 0 && value == 32'h0)
+                continue;
+            if (value[23:16] != 4 || value[31:24] != 0 || !value[8])
+                fail($sformatf("STATUS read %0d after the ring reset (%0d ns after it ended) is %h: expected 0 until the first snapshot after the reset, then SWEEPS 4",
+                               n, int'(ring_period * (n + 3)), value));
+            shown++;
+            if (shown == 10)
+                break;
+        end
+        if (shown == 0)
+            fail($sformatf("STATUS still reads 0 %0d ns after the ring reset", int'(ring_period * (reads.size() + 3))));
+        ring_queue.delete();
+        ring_queue_seq.delete();
+        wait_ring(4);
+    endtask
+
+    localparam int RESET_TRIALS = 16;
+    localparam int IDLE_TRIALS = 4;
+
+    task automatic test_after_reset();
+        pace = PACE_FULL;
+        ready_mode = READY_HIGH;
+        configure(1);
+        if (begin_case("core_reset_commit"))
+            for (int trial = 0; trial < RESET_TRIALS; trial++)
+                core_reset_trial(trial, 1 + trial % 2);
+        if (begin_case("core_reset_idle"))
+            for (int trial = 0; trial < IDLE_TRIALS; trial++)
+                core_reset_trial(trial, 0);
+        if (begin_case("ring_reset_status"))
+            ring_reset_status();
+        case_name = "";
+        check_status(0);
+    endtask
+
     // main
 
     initial begin : main
@@ -1671,6 +1834,7 @@ module prach_tb;
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
             "commit_order": test_commit_order();
+            "after_reset": test_after_reset();
             default: fail($sformatf("unknown test %s", test));
         endcase
         finish();

@@ -31,7 +31,8 @@ if design.exists():
 print("\n".join(runs or [
     "+test=workload", "+test=stalls +seed=1", "+test=beams +seed=2", "+test=shapes +seed=3",
     "+test=edges +seed=4", "+test=malformed +seed=5", "+test=ring +seed=6", "+test=commits +seed=7",
-    "+test=core_reset +seed=8", "+test=ring_reset +seed=9", "+test=commit_order +seed=10"]))
+    "+test=core_reset +seed=8", "+test=ring_reset +seed=9", "+test=commit_order +seed=10",
+    "+test=after_reset +seed=11"]))
 PY
 )
 fi
