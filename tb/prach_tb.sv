@@ -1645,8 +1645,8 @@ module prach_tb;
     endtask
 
     // One core reset with the first beat of a sweep offered from its release. During the reset the ring
-    // writes and commits sets contents (0 to 2), or with none reads COMMIT at every ring edge.
-    // The first sweep must report the tag of the last commit before the reset ended.
+    // writes and commits one or two whole sets, some ring edges after rst_n falls, or with no set reads
+    // COMMIT at every ring edge. The first sweep must report the tag of the last commit before the reset ended.
     task automatic core_reset_trial(input int trial, input int sets);
         logic [11:0] first [0:1];
         logic [11:0] last [0:1];
@@ -1656,7 +1656,7 @@ module prach_tb;
         int content;
         int hold;
         int spare;
-        int lead;
+        int edges;
         int slot;
         bit cut;
         wait_reports();
@@ -1666,14 +1666,14 @@ module prach_tb;
         // rst_n low 80 to 220 cycles, long enough for the writes, released at each phase of ring_clk in turn
         hold = sets == 2 ? 140 + (trial * 37) % 81 : 80 + (trial * 37) % 141;
         spare = hold / 10 - 6 * sets - 3;
-        lead = sets > 0 && spare > 0 ? (trial * 5) % (spare + 1) : 0;
+        edges = sets > 0 && spare > 0 ? (trial * 5) % (spare + 1) : 0;
         @(posedge ring_clk);
         wait_clk(trial % 10);
         #(clk_period * ($urandom_range(90, 5) / 100.0));
         fork
             core_reset_now(hold);
             begin
-                wait_ring(lead);
+                wait_ring(edges);
                 for (int n = 0; n < sets; n++) begin
                     content = content % 4 + 1;
                     queue_set(content, tags[n], first[n], last[n]);
