@@ -1519,8 +1519,8 @@ module prach_tb;
         return only_case == "" || only_case == name;
     endfunction
 
-    // With no transfer under way, a commit sends the set as staged when the node takes the COMMIT write.
-    // Contents 1 to 4 differ only in ROOTS_LOW and THRESHOLD, and only content 2 finds record 0.
+    // commit with no transfer under way
+    // contents 1 to 4 differ only in ROOTS_LOW and THRESHOLD, and only content 2 finds record 0
     task automatic commit_idle();
         logic [11:0] seq [0:3];
         logic [31:0] value;
@@ -1544,7 +1544,7 @@ module prach_tb;
             fail($sformatf("the sweep after tag %0d reached the core reports tag %0d", tag, sent_tag[slot]));
     endtask
 
-    // A commit made while a transfer is under way is sent when it ends, with the set as staged at that commit.
+    // commit behind a transfer under way
     task automatic commit_in_transfer();
         logic [11:0] seq [0:7];
         logic [31:0] value;
@@ -1580,8 +1580,7 @@ module prach_tb;
             fail($sformatf("the sweep after tag %0d reached the core reports tag %0d", tag, sent_tag[slot]));
     endtask
 
-    // A sweep uses the set that the core holds when its first beat is taken, though that beat then waits
-    // in the input buffer while a later commit reaches the core.
+    // first beat waiting in the input buffer while a later commit reaches the core
     task automatic first_beat();
         int tag_held;
         int tag;
@@ -1644,9 +1643,9 @@ module prach_tb;
         check_status(0);
     endtask
 
-    // One core reset with the first beat of a sweep offered from its release. During the reset the ring
-    // writes and commits one or two whole sets, some ring edges after rst_n falls, or with no set reads
-    // COMMIT at every ring edge. The first sweep must report the tag of the last commit before the reset ended.
+    // commits during a core reset
+    // the ring writes and commits one or two whole sets during the reset, or with no set reads COMMIT at
+    // every ring edge, while the first beat of a sweep is offered from the release
     task automatic core_reset_trial(input int trial, input int sets);
         logic [11:0] first [0:1];
         logic [11:0] last [0:1];
@@ -1708,9 +1707,9 @@ module prach_tb;
         end
     endtask
 
-    // The status registers are copies of core counters: after a ring reset they read 0 until the first
-    // snapshot after it, never a copy from before it. Record 1 is a sweep of one repeat, which is only
-    // reported, so that the sweeps are counted well over 1 us before the reset ends.
+    // status after a ring reset
+    // record 1 is a sweep of one repeat, which is only reported, so that the sweeps are counted well over
+    // 1 us before the reset ends
     task automatic ring_reset_status();
         logic [31:0] value;
         logic [11:0] reads [$];
