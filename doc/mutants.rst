@@ -20,11 +20,11 @@ Three mutants of the sign-off draw pass every bench run. None of them can change
      - ``select_start && !busy`` inverted as the load condition of ``cs_size``
      - ``select_cs_size`` does not change during a selection job, and ``cs_size`` is not used in its first cycle.
    * - 99
-     - ``rtl/prach_ingest.v``, line 280
+     - ``rtl/prach_ingest.v``, line 310
      - ``take`` stuck at 1 in ``take && repeat_start``, so ``beam`` loads the beam tag of the head beat without a take
      - Whenever a repeat start waits, the head beat carries the beam already held, or the sweep is abandoned at that edge.
 
-Each mutant was also applied to a copy of the RTL, and all ten bench runs pass on each copy. The arguments below come from reading the RTL. They are not backed by a proof that this repository keeps or runs.
+Each mutant was also applied to a copy of the RTL at 0a69263, and all twelve bench runs pass on each copy. The arguments below come from reading the RTL. They are not backed by a proof that this repository keeps or runs.
 
 Reporter clock gate held open
 -----------------------------
