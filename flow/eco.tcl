@@ -390,6 +390,67 @@ foreach inst [$block getInsts] {
 dict for {name value} $::clock_nets_changed {
     dict set changed_nets $name 1
 }
+
+# scan pins clear of the other pins on the north edge
+# Global placement sets each scan pin on a free track above the end of its chain, but it leaves every scan_* port
+# out of the pins it keeps clear of, scan_en too. In run 22 that put scan_out[15] on the track of scan_en, a short.
+# A scan pin within four tracks of another pin moves to the nearest free track, and its port is connected again so
+# that the incremental global route gives its net a new guide.
+set pin_layer [[[ord::get_db] getTech] findLayer M5]
+set track_pitch [expr {48 * [$block getDefUnits] / 1000}]
+set track_offset [expr {12 * [$block getDefUnits] / 1000}]
+set die [$block getDieArea]
+set north_pins {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMax] == [$die yMax]} {
+                dict set north_pins [$bterm getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+            }
+        }
+    }
+}
+
+proc track_is_clear {pins name x} {
+    global track_pitch
+    dict for {other entry} $pins {
+        if {$other ne $name && abs([lindex $entry 0] - $x) < 4 * $track_pitch} {
+            return 0
+        }
+    }
+    return 1
+}
+
+foreach name [dict keys $north_pins] {
+    if {![regexp {^scan_(in|out)\[} $name]} { continue }
+    lassign [dict get $north_pins $name] x width depth
+    if {[track_is_clear $north_pins $name $x]} { continue }
+    set new_x ""
+    for {set step $track_pitch} {$new_x eq ""} {incr step $track_pitch} {
+        foreach candidate [list [expr {$x - $step}] [expr {$x + $step}]] {
+            if {[track_is_clear $north_pins $name $candidate]} {
+                set new_x $candidate
+                break
+            }
+        }
+    }
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $pin_layer [expr {$new_x - $width / 2}] [expr {[$die yMax] - $depth}] \
+        [expr {$new_x + $width / 2}] [$die yMax]
+    $pin setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $net
+    dict set north_pins $name [list $new_x $width $depth]
+    dict set changed_nets [$net getName] 1
+    puts [format "eco: pin %s moved from x = %.3f to %.3f um" $name [expr {$x / double([$block getDefUnits])}] \
+        [expr {$new_x / double([$block getDefUnits])}]]
+}
 puts "eco: $added cells added, $moved changed, [dict size $changed_nets] nets changed"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
