@@ -322,6 +322,48 @@ repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 eco_summary "func after slew repair"
 
+# drivers of the pins still over their slew limit
+# repair_design buffers by its own wire estimate, which can fall short of the extracted load of a long net: in run
+# 22 it left two pins of one 57 um net at 340 ps. The driver of such a net is sized up by one step of its family.
+proc larger_master {inst} {
+    if {![regexp {^([A-Z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base size suffix vt]} {
+        return ""
+    }
+    for {set next [expr {$size + 1}]} {$next <= $size + 3} {incr next} {
+        set master [[ord::get_db] findMaster "${base}x${next}${suffix}_ASAP7_75t_$vt"]
+        if {$master ne "NULL"} {
+            return $master
+        }
+    }
+    return ""
+}
+
+report_check_types -max_slew -violators > $report_dir/eco_slew_violators.rpt
+set channel [open $report_dir/eco_slew_violators.rpt]
+set violators [split [read $channel] \n]
+close $channel
+set sized {}
+foreach line $violators {
+    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> load_name pin_name slew]} {
+        continue
+    }
+    set net [[[$block findInst $load_name] findITerm $pin_name] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [dict exists $sized [$driver getName]]} {
+        continue
+    }
+    set master [larger_master $driver]
+    if {$master eq ""} {
+        puts "eco: no larger cell for [$driver getName] ([[$driver getMaster] getName]), $load_name/$pin_name at $slew ps"
+        continue
+    }
+    puts "eco: [$driver getName] sized from [[$driver getMaster] getName] to [$master getName],\
+        $load_name/$pin_name at $slew ps"
+    dict set sized [$driver getName] 1
+    $driver swapMaster $master
+}
+eco_summary "func after driver sizing"
+
 # hold
 # setup, where the sizing or the slew repair left a miss
 # Every wire is routed again below, which took 3.2 ps of setup slack in run 18 and 1.2 ps in run 19 (final +0.06 ps
