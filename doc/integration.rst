@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The layout is that of run 20, ``make signoff`` from a clean checkout of 2ac1a76 with an empty build folder, whose hand-off views are committed, and it is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it at e362123 (run 21, release 1.2). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 20 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 20. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 20, ``make signoff`` from a clean checkout of 2ac1a76 with an empty build folder, whose hand-off views are committed, and it is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it at e362123 (run 21, release 1.2). Its RTL is that of a7c3fb9, before the configuration and status crossings were mended (fe243cf), so the behaviour after a commit, at a sweep's first beat, after a core reset and after a ring reset is that of the earlier RTL there. The layout of the mended RTL (run 22) is not signed off, and its views are not committed. Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 20 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 20. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------

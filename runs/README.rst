@@ -277,3 +277,43 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,661
      - ``20_release.rst``
+   * - 22
+     - clean checkout of c5283ec (RTL of fe243cf), ``make views``
+     - global route
+     - -20.3
+     - -71.0
+     - -2.0
+     - 0
+     - not run
+     - not recorded
+     - ``22_crossings.rst``
+   * - 22
+     - as above
+     - detailed route; stopped in the ECO's route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 3 router violations (``scan_en`` and ``scan_out[15]`` on one track)
+     - not recorded
+     - ``22_crossings.rst``
+   * - 22
+     - as above, f0d1fb4 from the ECO
+     - final layout (flow's extraction)
+     - -9.7
+     - -9.7
+     - -6.6
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``22_crossings.rst``
+   * - 22
+     - as above, sign-off command at f0d1fb4
+     - sign-off, routed GDS; every check passes but ``slack``, ``rebuilt`` (views of release 1.2 committed) and ``record`` (against run 20's figures)
+     - -9.7
+     - -9.7
+     - -6.6
+     - 0
+     - 0
+     - 14,785
+     - ``22_crossings.rst``
