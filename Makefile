@@ -31,10 +31,11 @@ CTS = $(BUILD_DIR)/6_cts.odb
 GLOBAL_ROUTE = $(BUILD_DIR)/7_global_route.odb
 ROUTE = $(BUILD_DIR)/8_route.odb
 ECO = $(BUILD_DIR)/9_eco.odb
+REPAIR = $(BUILD_DIR)/10_repair.odb
 FINAL = $(BUILD_DIR)/final/$(DESIGN).odb
 GDS = $(BUILD_DIR)/final/$(DESIGN).gds
 
-.PHONY: all ci ci-flow signoff synth floorplan pdn global-place place cts global-route route eco final views check-global check-global-selftest check-floorplan \
+.PHONY: all ci ci-flow signoff synth floorplan pdn global-place place cts global-route route eco repair final views check-global check-global-selftest check-floorplan \
 	check-floorplan-selftest signoff-early signoff-bench bench-selftest clean FORCE
 
 all: place
@@ -157,8 +158,18 @@ $(ECO): $(BUILD_DIR)/eco.sha
 	@grep '^eco:' $(LOG_DIR)/eco.log
 	$(call run_stage,eco_route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) $(STAGE_COPY)/eco/flow/eco_route.tcl)
 
-$(BUILD_DIR)/final.sha: $(ECO) FORCE
-	$(call stamp,$(ECO) flow/final.tcl flow/report.tcl scripts/stream_gds.py $(COMMON) constraints/func.sdc \
+$(BUILD_DIR)/repair.sha: $(ECO) FORCE
+	$(call stamp,$(ECO) flow/repair_extract.tcl flow/repair.tcl flow/repair_route.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(REPAIR): $(BUILD_DIR)/repair.sha
+	$(call copy_scripts,repair)
+	$(call run_stage,repair_extract,$(OPENROAD) $(STAGE_COPY)/repair/flow/repair_extract.tcl)
+	$(call run_stage,repair,$(OPENROAD) $(STAGE_COPY)/repair/flow/repair.tcl)
+	@grep '^repair:' $(LOG_DIR)/repair.log
+	$(call run_stage,repair_route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) $(STAGE_COPY)/repair/flow/repair_route.tcl)
+
+$(BUILD_DIR)/final.sha: $(REPAIR) FORCE
+	$(call stamp,$(REPAIR) flow/final.tcl flow/report.tcl scripts/stream_gds.py $(COMMON) constraints/func.sdc \
 		constraints/shift.sdc,)
 
 $(FINAL): $(BUILD_DIR)/final.sha
@@ -180,6 +191,7 @@ cts: $(CTS)
 global-route: $(GLOBAL_ROUTE)
 route: $(ROUTE)
 eco: $(ECO)
+repair: $(REPAIR)
 final: $(FINAL)
 
 # checks on the placed design

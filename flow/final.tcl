@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $build_dir/9_eco.odb
+load_stage $build_dir/10_repair.odb
 file mkdir $build_dir/final
 
 # fill
