@@ -7,6 +7,14 @@ load_stage $build_dir/9_eco.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
 
+# wires as saved, before any command of this session can change them
+set wires {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set wires [$net getName] [[$net getWire] length]
+    }
+}
+
 read_spef -corner slow $build_dir/9_eco.spef
 read_spef -corner fast $build_dir/9_eco.spef
 set ::clock_tree_built 1
@@ -50,13 +58,9 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set connections {}
-set wires {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         dict set connections [$net getName] [net_pins $net]
-    }
-    if {[$net getWire] ne "NULL"} {
-        dict set wires [$net getName] [[$net getWire] length]
     }
 }
 
