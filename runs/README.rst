@@ -317,3 +317,23 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,785
      - ``22_crossings.rst``
+   * - 23
+     - run 22's build, repair stage of 2b052d5, again at 29c5d23
+     - final layout (flow's extraction)
+     - +14.1
+     - 0
+     - +8.8
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``23_repair.rst``
+   * - 23
+     - as above, ``make signoff`` with ``--record``
+     - sign-off, routed GDS; every check passes but ``rebuilt`` (views of run 20 committed) and three pending rows left to remove
+     - +14.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 14,785
+     - ``23_repair.rst``
