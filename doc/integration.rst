@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The layout is that of run 23, the layout of the mended RTL (fe243cf), whose hand-off views are committed. Its stages up to the ECO were built by ``make views`` from a clean checkout of c5283ec with an empty build folder (run 22), and the repair stage after the ECO mended its last setup and hold misses without a second route of the whole block. Every check of ``signoff run signoff/prach.toml`` on it passed, apart from the bookkeeping of its own run (three rows of ``signoff/pending`` left to remove, and the views of release 1.2 still committed then). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 23 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 23. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 23, the layout of the mended RTL (fe243cf), whose hand-off views are committed. Its stages up to the ECO were built by ``make views`` from a clean checkout of c5283ec with an empty build folder (run 22), and the repair stage after the ECO mended its last setup and hold misses without a second route of the whole block. It is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it at 336c955 (run 24, release 1.3). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 23 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 23. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -606,7 +606,7 @@ Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready`
 Not known or not yet measured
 -----------------------------
 
-* The sign-off run of run 23 passes every check of the layout and its timing. Data slew reaches 0.297 ns at SS against 0.32 ns, clock slew 29.2 ps at TT against 60 ps, and the port registers of ``clk`` lie within 28.0 ps of the mean arrival at SS against 50 ps (``u_ingest.in_tags[4]``).
+* The release sign-off of run 24 passes every check. Data slew reaches 0.297 ns at SS against 0.32 ns, clock slew 29.2 ps at TT against 60 ps, and the port registers of ``clk`` lie within 28.0 ps of the mean arrival at SS against 50 ps (``u_ingest.in_tags[4]``).
 * The scan-chain polarity is not printed by ``check-scan-shift``, and for run 23 it has been read from the check's trace.
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.

@@ -1,5 +1,5 @@
-Run 23: slack repaired on the routed layout of the mended RTL
-==============================================================
+Run 23: slack repaired on the routed layout of the mended RTL, and release 1.3
+===============================================================================
 
 Run 22's layout of the mended RTL missed setup by 9.7 ps at SS and hold by 6.6 ps at FF, one endpoint each, after the ECO stage had routed the whole block a second time (``22_crossings.rst``). That route took 20.7 ps of setup and 16.6 ps of hold from what the ECO's repair had left, because it moved clock wires as well as data wires. A new stage after the ECO, ``make repair`` (``flow/repair_extract.tcl``, ``flow/repair.tcl``, ``flow/repair_route.tcl``), repairs setup and hold on the routed database and routes only the nets whose pins changed, so every other wire, the clock wires included, stays as routed.
 
@@ -100,3 +100,19 @@ Not done
 --------
 
 The register skew miss stays open. Its fix lies in the clock-tree stage, which would change every later stage, and no new layout was built for it. The scan-pin placement in ``flow/global_place.tcl`` is left as it is for the same reason.
+
+Release
+-------
+
+Run 24 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checkout of 336c955, which commits run 23's views and recorded figures and removes the pending rows of ``slack``, ``rebuilt`` and ``record``, with run 23's build folder (47 minutes, with CI running beside it for its first 17)::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 1002 s
+    PASS  gatesim      24 of 24 items passed, 1003 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_correlation_cycles=128 synth_cells=93391 die_area_um2=49050 core_area_um2=47815 cell_area_um2=14785
+             wire_length_um=6.7085e+05 power_mw=70.3 period_ns=1 setup_slack_ns=0.014143 hold_slack_ns=0.008795
+             timed_endpoints=66560 exceptions=16 excepted_endpoints=1380 max_delays_ns=1
+    SIGNOFF PASS prach: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal run 23's. Release 1.3 is tagged ``v1.3`` at 336c955. The own checks were not run again, since the layout is run 23's. CI on a clean checkout of 336c955 with an empty ``HOME`` passed.

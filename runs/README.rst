@@ -337,3 +337,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,785
      - ``23_repair.rst``
+   * - 24
+     - 336c955 on run 23's build, ``signoff run --release``
+     - sign-off, routed GDS; ``SIGNOFF PASS`` (release 1.3)
+     - +14.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 14,785
+     - ``23_repair.rst``
