@@ -116,3 +116,8 @@ Run 24 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checko
     SIGNOFF PASS prach: 31 passed; not applicable: frozen, antenna, levels
 
 Its figures equal run 23's. Release 1.3 is tagged ``v1.3`` at 336c955. The own checks were not run again, since the layout is run 23's. CI on a clean checkout of 336c955 with an empty ``HOME`` passed.
+
+Clean build of the release flow
+-------------------------------
+
+Run 25 is ``make global-route`` from a clean checkout of 3dea6a6 with an empty build folder, at the default thread counts, started after the release to see whether the flow of the release rebuilds run 22's layout. Its synthesized netlist and every database up to the global route (``2_floorplan.odb`` to ``7_global_route.odb``, and the global route's SPEF) equal run 22's byte for byte (``md5sum``). The clock-tree stage took 96 minutes and the global-route stage 28. The detailed route, the ECO, the repair stage and sign-off were not run on this build.

@@ -347,3 +347,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,785
      - ``23_repair.rst``
+   * - 25
+     - clean checkout of 3dea6a6, ``make global-route``
+     - global route; every database equals run 22's byte for byte
+     - -20.3
+     - -71.0
+     - -2.0
+     - 0
+     - not run
+     - not recorded
+     - ``23_repair.rst``
