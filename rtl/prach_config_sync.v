@@ -72,6 +72,8 @@ module prach_config_sync (
     end
 
     // core side of the configuration handshake
+    reg  [5:0]   settle_count;
+    wire         settled = &settle_count;
     wire config_request_seen;
     reg  config_acknowledge;
     reg  config_wanted;
@@ -85,17 +87,23 @@ module prach_config_sync (
     // a take waits while the ingest still holds beats taken under the
     // configuration before the current one
     wire config_take = config_request_seen & ~config_acknowledge & ~config_hold;
-    wire config_answer = config_take & snapshot[104];
+
+    // the ask rises 64 cycles after the core reset ends. By then the ring
+    // side has seen the earlier ask fall, and every transfer that it started
+    // before has raised its request. Only a transfer whose request the core
+    // sees rise after the ask answers it, so the answer was started after
+    // the ring side saw this ask.
+    reg  config_fresh;
+    wire config_answer = config_take & snapshot[104] & config_fresh;
 
     // until the answer arrives, a transfer is acknowledged and not loaded
-    assign config_load = config_take & (config_valid | snapshot[104]);
+    assign config_load = config_take & (config_valid | config_answer);
 
-    // the ask rises in the first cycle after the core reset, so that no
-    // transfer started during the reset can answer it
     always @(posedge clk) begin
         if (rst) begin
             config_acknowledge <= 1'b0;
             config_wanted <= 1'b0;
+            config_fresh <= 1'b0;
             config_valid <= 1'b0;
         end
         else begin
@@ -105,8 +113,10 @@ module prach_config_sync (
                 config_acknowledge <= 1'b0;
             if (config_answer)
                 config_wanted <= 1'b0;
-            else if (!config_valid)
+            else if (settled && !config_valid)
                 config_wanted <= 1'b1;
+            if (config_wanted && !config_request_seen)
+                config_fresh <= 1'b1;
             if (config_answer)
                 config_valid <= 1'b1;
         end
@@ -137,7 +147,6 @@ module prach_config_sync (
     );
 
     // core side of the status handshake
-    reg  [5:0]   settle_count;
     reg          status_loaded;
     reg          status_request;
     reg  [127:0] status_snapshot;
@@ -146,7 +155,6 @@ module prach_config_sync (
 
     // after a core reset the ring side can still see the old request for
     // three ring cycles, so the snapshot is held for 64 cycles first
-    wire settled = &settle_count;
     wire status_load = settled & ~status_loaded & ~status_request & ~status_acknowledge_seen;
 
     always @(posedge clk) begin

@@ -936,10 +936,12 @@ module prach_tb;
 
     // resets
 
+    // status_burst can wait for room in the ring queue and return at a clock edge, so the offset
+    // within the cycle is taken after it
     task automatic core_reset(input int cycles);
+        status_burst(40);
         @(posedge clk);
         #(clk_period * ($urandom_range(90, 5) / 100.0));
-        status_burst(40);
         core_reset_now(cycles);
     endtask
 
@@ -1666,8 +1668,9 @@ module prach_tb;
         hold = sets == 2 ? 140 + (trial * 37) % 81 : 80 + (trial * 37) % 141;
         spare = hold / 10 - 6 * sets - 3;
         edges = sets > 0 && spare > 0 ? (trial * 5) % (spare + 1) : 0;
+        // the fall is taken from an edge of clk, never from the ring edge alone, so that it cannot meet a clk edge
         @(posedge ring_clk);
-        wait_clk(trial % 10);
+        wait_clk(trial % 10 + 1);
         #(clk_period * ($urandom_range(90, 5) / 100.0));
         fork
             core_reset_now(hold);
