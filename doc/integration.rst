@@ -261,7 +261,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
    * - ``rst_n``
      - ``clk``
      - 8 cycles
-     - Discards the sweeps in flight and the reports not yet taken, and restarts the status counters from 0. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls. After release the core clears both best banks (64 cycles) and asks the ring node for the configuration, and ``sc_ready`` rises once both are done. The ring node keeps its registers and takes commits during the reset, so the core gets the last set committed before it asks, with its tag.
+     - Discards the sweeps in flight and the reports not yet taken, and restarts the status counters from 0. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls. After release the core clears both best banks (64 cycles) and then asks the ring node for the configuration, and ``sc_ready`` rises once the answer has arrived. The ring node keeps its registers and takes commits during the reset, so the core gets the last set committed before it asks, with its tag.
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 cycles

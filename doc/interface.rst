@@ -329,7 +329,7 @@ Configuration transfer
 
 A write to ``COMMIT`` records the staged set with the tag written and sets ``PENDING``. A staged write after it changes only the staged register. When no transfer is under way, the ring node copies the recorded set into its snapshot, clears ``PENDING`` and requests a transfer. The core copies the snapshot into its committed configuration when it sees the request, and acknowledges. The snapshot is not changed from request to acknowledge. The ring node also requests a transfer of the unchanged snapshot when its own reset ends, and when the core asks for one after a core reset.
 
-The core asks for a transfer in the first ``clk`` cycle after its reset ends. Only a transfer that the ring node starts after it has seen the ask answers it, so the answer holds the last set committed before the ask. The core acknowledges a transfer that started earlier without copying it, and it reports ``CONFIGURED`` 1 and raises ``sc_ready`` only once it has copied the answer.
+The core asks for a transfer 64 ``clk`` cycles after its reset ends. Only a transfer that the ring node starts after it has seen this ask answers it, so the answer holds the last set committed before the ask. This holds after core resets in close succession too, because by the time of the ask the ring node has seen the ask from before the reset fall and every transfer it started earlier has raised its request. The core acknowledges a transfer that started earlier without copying it, and it reports ``CONFIGURED`` 1 and raises ``sc_ready`` only once it has copied the answer.
 
 A sweep uses the configuration that the core holds at the ``clk`` edge that takes the first beat of its repeat 0, also when that beat then waits in the input buffer. The ingest copies that configuration into a sweep slot when the sweep starts, and the sweep uses the copy until its last report. The tag in every report of a sweep is the tag of that copy. A sweep therefore uses exactly one committed set, never part of one. To keep this with one earlier copy, the core copies a transfer only after every beat taken before its previous copy has left the input buffer, so a transfer can wait while the input buffer is stalled.
 
@@ -370,7 +370,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Its clock must run while it is held. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The resets can be asserted in any order and at any time, together or alone.
 
-A core reset alone discards every sweep in flight and every report not yet taken. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls, before the next edge of ``clk``. After the reset the core clears both best banks (64 cycles) and asks the ring node for the configuration. ``sc_ready`` rises once both are done, and the first sweep after it uses the last set committed on the ring before the request, with its tag. Commits during the core reset are legal. A core reset alone starts no transfer, so ``COMMIT`` reads ``BUSY`` 0 during it unless a commit, or a transfer from before it, is under way. The status counters restart from 0. The ring node and its registers are not affected.
+A core reset alone discards every sweep in flight and every report not yet taken. ``sc_ready`` and ``rpt_valid`` fall when ``rst_n`` falls, before the next edge of ``clk``. After the reset the core clears both best banks (64 cycles) and then asks the ring node for the configuration. ``sc_ready`` rises once the answer has arrived, and the first sweep after it uses the last set committed on the ring before the ask, with its tag. Commits during the core reset are legal. A core reset alone starts no transfer, so ``COMMIT`` reads ``BUSY`` 0 during it unless a commit, or a transfer from before it, is under way. The status counters restart from 0. The ring node and its registers are not affected.
 
 A ring reset alone returns every ring register to its reset value and drops beats in the node. ``ring_out_valid`` falls when ``ring_rst_n`` falls. When the reset ends, the ring node sends its reset configuration (tag 0) to the core, or the newly committed set if ``COMMIT`` is written before that transfer starts, and sweeps whose first beat is taken after the core has copied it use that configuration. Sweeps in flight keep theirs. Core traffic goes on throughout.
 
