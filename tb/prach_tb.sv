@@ -9,7 +9,7 @@ module prach_tb;
     localparam int MAX_BLOCKS = 64;
     localparam int MAX_REPORTS = 4096;
     localparam int MAX_SENT = 256;
-    localparam int MAX_COMMITS = 256;
+    localparam int MAX_COMMITS = 512;
     localparam int REPEAT_CYCLES = 8333;
     localparam logic [31:0] NONE = 32'hFFFFFFFF;
 
@@ -948,16 +948,24 @@ module prach_tb;
     // asserts rst_n at once and holds it for the given number of clk cycles
     // the caller sends its next beat at once, so that it is offered in the first cycle after the reset
     task automatic core_reset_now(input int cycles);
+        core_reset_fall();
+        #(clk_period * cycles);
+        core_reset_rise();
+    endtask
+
+    function automatic void core_reset_fall();
         source_abort = 1;
         rst_n = 0;
         forget_core();
         known_commit = commits - 1;
-        #(clk_period * cycles);
+    endfunction
+
+    function automatic void core_reset_rise();
         rst_n = 1;
         source_abort = 0;
         first_pending = -1;
         release_now = 1;
-    endtask
+    endfunction
 
     // a read is offered in the first cycle after release, and three more follow it
     task automatic ring_reset_now(input int cycles);
@@ -1710,6 +1718,55 @@ module prach_tb;
         end
     endtask
 
+    // two close core resets, with a new set committed in the second
+    // rst_n is high at gap + 1 edges of clk between the resets, and the second reset ends at each phase of
+    // ring_clk in turn
+    task automatic double_reset_trial(input int trial, input int gap);
+        logic [11:0] first;
+        logic [11:0] last;
+        logic [11:0] read;
+        logic [31:0] value;
+        int tag_before;
+        int tag;
+        int content;
+        int slot;
+        bit cut;
+        wait_reports();
+        content = content_of_staged() % 4 + 1;
+        configure(content);
+        tag_before = commit_tag[commits - 1];
+
+        @(posedge clk);
+        #(clk_period * ($urandom_range(90, 5) / 100.0));
+        core_reset_now($urandom_range(12, 8));
+        wait_clk(gap + 1);
+        #(clk_period * ($urandom_range(90, 5) / 100.0));
+        core_reset_fall();
+
+        // set, commit and a read of COMMIT at consecutive ring edges
+        queue_set((content + 1) % 4 + 1, tag, first, last);
+        ring_send({READ, 4'h0, COMMIT, 32'h0}, read);
+        ring_wait_reply(read, value);
+        if (!in_core_reset[first] || !in_core_reset[read])
+            fail($sformatf("bench: trial %0d wrote or read outside the second core reset", trial));
+        if (!value[8])
+            fail($sformatf("trial %0d, k %0d: COMMIT reads %h right after the commit of tag %0d in a core reset, expected PENDING 1",
+                           trial, gap, value, tag));
+
+        @(posedge ring_clk);
+        wait_clk((trial + seed) % 10 + 1);
+        #(clk_period * ($urandom_range(90, 5) / 100.0));
+        core_reset_rise();
+        slot = started;
+        send_record(0, cut);
+        if (cut)
+            fail("record cut off");
+        wait_reports();
+        if (sent_tag[slot] != tag)
+            fail($sformatf("trial %0d, k %0d: the first sweep after the second core reset reports tag %0d, expected tag %0d (committed in that reset, tag %0d before the first)",
+                           trial, gap, sent_tag[slot], tag, tag_before));
+    endtask
+
     // status after a ring reset
     // record 1 is a sweep of one repeat, which is only reported, so that the sweeps are counted well over
     // 1 us before the reset ends
@@ -1787,6 +1844,9 @@ module prach_tb;
                 core_reset_trial(trial, 0);
         if (begin_case("ring_reset_status"))
             ring_reset_status();
+        if (begin_case("double_core_reset"))
+            for (int trial = 0; trial <= 120; trial++)
+                double_reset_trial(trial, trial);
         case_name = "";
         check_status(0);
     endtask
@@ -1820,7 +1880,7 @@ module prach_tb;
 
         case (test)
             "workload": limit_ns = 400000;
-            "ring_reset": limit_ns = 600000;
+            "ring_reset", "after_reset": limit_ns = 600000;
             default: limit_ns = 300000;
         endcase
         idle_source();
