@@ -173,13 +173,53 @@ foreach inst [clock_buffers] {
     }
 }
 
+# A buffer whose loads lie mostly across a column moves to the centre of those loads, so that its one input wire
+# crosses instead of its load wires. In run 22 a level-5 buffer fed nine leaves across symbol bank 0's column, and
+# with the pins fed from their own side left on that wire, the registers behind them arrived 40 to 60 ps later at
+# the global route than by the placement estimate.
+foreach inst [clock_buffers] {
+    lassign [pin_xy [$inst findITerm Y]] x y
+    set region [column_region $x $columns]
+    set count 0
+    set by_region {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+            lassign [pin_xy $term] load_x load_y
+            dict lappend by_region [column_region $load_x $columns] [list $load_x $load_y]
+        }
+    }
+    set best_region $region
+    set best_count 0
+    dict for {load_region points} $by_region {
+        if {[llength $points] > $best_count} {
+            set best_region $load_region
+            set best_count [llength $points]
+        }
+    }
+    if {$best_region == $region || 2 * $best_count <= $count} {
+        continue
+    }
+    set points [dict get $by_region $best_region]
+    set new_x [expr {int([mean [lmap point $points {lindex $point 0}]])}]
+    set new_y [expr {int([mean [lmap point $points {lindex $point 1}]])}]
+    if {[buffer_crossings $inst $new_x $columns] < [buffer_crossings $inst $x $columns]} {
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [expr {$lx + $new_x - $x}] [expr {$ly + $new_y - $y}]
+        incr flipped
+        puts "clock columns: [$inst getName] moved to its loads at x [format %.1f [expr {$new_x / double($dbu)}]] um"
+    }
+}
+
 estimate_parasitics -placement
-# Candidates are the free tree's buffers: not the dedicated buffers of a memory or of port registers, whose
-# arrival the clock-tree stage set, and none behind a clock gate.
+# Candidates are the free tree's buffers: not the dedicated buffers of a memory, of port registers or of a late
+# group's tap and its repeaters, whose arrival the clock-tree stage set, and none behind a clock gate. A buffer takes
+# at most one new pin, since the arrivals are those from before the moves. Run 22 moved nine pins onto one tap and
+# its last repeater, and the 246 registers behind that tap came 40 to 48 ps late.
 set buffer_arrivals {}
 foreach inst [clock_buffers] {
     if {[string match clkbuf_memory_* [$inst getName]] || [string match clkbuf_port_* [$inst getName]] \
-        || [behind_clock_gate $inst]} {
+        || [string match clkbuf_tap_* [$inst getName]] || [behind_clock_gate $inst]} {
         continue
     }
     set tree [tree_of $inst]
@@ -195,6 +235,8 @@ puts $channel "clock pins fed across a memory column: $crossing_before, $flipped
 puts $channel [format "%-56s %-32s %9s %-32s %9s %6s" pin old_driver pin_ps new_driver new_ps um]
 set refed 0
 set kept 0
+set taken {}
+set kept_pins {}
 foreach term [crossing_clock_pins $columns] {
     set inst [$term getInst]
     set name "[$inst getName]/[[$term getMTerm] getName]"
@@ -225,7 +267,7 @@ foreach term [crossing_clock_pins $columns] {
         }
         set score [expr {abs($arrival + 0.3 * $distance - $target)}]
         if {$score < $best_score && [llength [[[$candidate findITerm Y] getNet] getITerms]] < 40 \
-            && ![upstream_of $inst $candidate]} {
+            && ![dict exists $taken $buffer] && ![upstream_of $inst $candidate]} {
             set best $candidate
             set best_score $score
             set best_estimate [expr {$arrival + 0.3 * $distance}]
@@ -234,20 +276,163 @@ foreach term [crossing_clock_pins $columns] {
     }
     if {$best eq ""} {
         puts $channel [format "%-56s %-32s %9.1f %-32s %9s %6s" $name [$old getName] $target kept - -]
+        dict lappend kept_pins "[$old getName] $region" $term
         incr kept
         continue
     }
     $term disconnect
     $term connect [[$best findITerm Y] getNet]
+    dict incr taken [$best getName]
     puts $channel [format "%-56s %-32s %9.1f %-32s %9.1f %6.1f" $name [$old getName] $target [$best getName] \
         $best_estimate $best_distance]
     incr refed
 }
+
+# Two or more pins left across a column from one buffer get a buffer of their own on their side, fed from the net
+# that feeds the old buffer, so that one wire crosses instead of several and the new buffer stands at the old one's
+# depth.
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split 0
+dict for {key terms} $kept_pins {
+    if {[llength $terms] < 2} {
+        continue
+    }
+    set old [$block findInst [lindex $key 0]]
+    set feed [[$old findITerm A] getNet]
+    if {$feed eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term $terms {
+        lassign [pin_xy $term] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split]
+    set net [odb::dbNet_create $block clknet_split_$split]
+    incr split
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+    puts $channel [format "%-32s %3d pins across a column now fed from %s" [lindex $key 0] [llength $terms] [$buffer getName]]
+}
+global_connect
+estimate_parasitics -placement
+
 set crossing_after [llength [crossing_clock_pins $columns]]
-puts $channel "fed from their own side: $refed, still across: $kept; clock pins fed across a column now: $crossing_after"
+puts $channel "fed from their own side: $refed, still across: $kept, on new buffers: $split; clock pins fed across a column now: $crossing_after"
 close $channel
 puts "clock columns: $crossing_before clock pins across a column, $flipped buffers moved, $refed pins fed from their own\
-    side, $kept kept, $crossing_after across now"
+    side, $kept kept, $split new buffers, $crossing_after across now"
+
+# early clock gates
+# The gates of the IFFT's last stage at the north edge stand close to the trunk, and their registers arrived 90 ps
+# before the mean of clk at run 22's global route and 86 ps before it by the placement estimate, the early end of its
+# register skew. A gate whose registers arrive more than 35 ps before the mean of all clk registers gets up to three
+# BUFx2 in a chain in front of its clock pin, beside it, to bring them to 20 ps before the mean in steps of the delay
+# that one buffer gives on the first such gate.
+proc delay_clock_pin {term count name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    lassign [$term getAvgXY] found x y
+    set net [$term getNet]
+    set chain {}
+    $term disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master ${name}_$index]
+        set out [odb::dbNet_create $block ${name}_net_$index]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend chain $buffer
+        set net $out
+    }
+    $term connect $net
+    return $chain
+}
+
+proc gated_mean {gate latency_of} {
+    set values {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        set name [[$term getInst] getName]
+        if {[$term isInputSignal] && [dict exists $latency_of $name]} {
+            lappend values [dict get $latency_of $name]
+        }
+    }
+    return [expr {[llength $values] ? [mean $values] : ""}]
+}
+
+proc clk_latencies {} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $found
+}
+
+set latency_of [clk_latencies]
+set clock_mean [mean [dict values $latency_of]]
+set early_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        set before [gated_mean $inst $latency_of]
+        if {$before ne "" && $clock_mean - $before > 35.0} {
+            lappend early_gates [list $inst $before]
+        }
+    }
+}
+set channel [open $report_dir/global_route_early_gates.txt w]
+puts $channel [format "mean arrival of clk at the registers %.1f ps, %d gates more than 35 ps before it" $clock_mean \
+    [llength $early_gates]]
+set step 0.0
+if {[llength $early_gates]} {
+    lassign [lindex $early_gates 0] gate before
+    set chain [delay_clock_pin [$gate findITerm CLK] 1 clkbuf_delay_trial]
+    global_connect
+    estimate_parasitics -placement
+    set step [expr {[gated_mean $gate [clk_latencies]] - $before}]
+    set term [$gate findITerm CLK]
+    set feed [[[lindex $chain 0] findITerm A] getNet]
+    $term disconnect
+    foreach buffer $chain {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+    $term connect $feed
+    puts $channel [format "one BUFx2 adds %.1f ps" $step]
+}
+set delayed {}
+set index 0
+foreach entry $early_gates {
+    lassign $entry gate before
+    set count [expr {$step > 5.0 ? min(3, int(round(($clock_mean - 20.0 - $before) / $step))) : 0}]
+    if {$count > 0} {
+        delay_clock_pin [$gate findITerm CLK] $count clkbuf_delay_$index
+        incr index
+        lappend delayed [list $gate $before $count]
+    }
+}
+global_connect
+estimate_parasitics -placement
+set latency_of [clk_latencies]
+puts $channel [format "%-40s %9s %8s %9s" gate before_ps buffers after_ps]
+foreach entry $delayed {
+    lassign $entry gate before count
+    puts $channel [format "%-40s %9.1f %8d %9.1f" [$gate getName] $before $count [gated_mean $gate $latency_of]]
+}
+puts $channel [format "mean arrival of clk at the registers now %.1f ps" [mean [dict values $latency_of]]]
+close $channel
+puts "clock columns: [llength $delayed] early clock gates delayed"
 
 # test enables of the cloned clock gates in local groups, legalized before routing with the moved clock buffers
 split_test_enables

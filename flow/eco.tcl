@@ -160,6 +160,15 @@ proc sized_master {inst step} {
     return [expr {$master eq "NULL" ? "" : $master}]
 }
 
+# the same cell in SLVT, or ""
+proc faster_master {inst} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster "${cell}_ASAP7_75t_SL"]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
 # slow-corner arrival in ps of each register clock pin of a clock, by instance
 proc register_arrivals {clock} {
     sta::worst_slack_cmd max
@@ -228,10 +237,11 @@ proc clock_path {inst depth} {
 }
 
 # Registers arriving more than $target ps after the earliest pull the late side: the buffers and gates on their
-# clock paths (up to four levels) that serve most of them are tried one size up. Registers more than $target ps before
-# the latest pull the early side: their nearest buffer or gate is tried one size down. Of the trials that do not
-# widen the spread, the one that takes most off the sum of the registers' distances outside that window is kept, at
-# least 1 %, until the spread is within $target.
+# clock paths (up to four levels) that serve most of them are tried one size up and in SLVT. Registers more than
+# $target ps before the latest pull the early side: the two nearest buffers or gates are tried one size down. Of the
+# trials that do not widen the spread, the one that takes most off the sum of the registers' distances outside that
+# window is kept, at least 1 %, until the spread is within $target. Sizing alone left run 22 at 158.3 ps, the late
+# end's buffers at the top of their ladder and its early end's gates not far enough down.
 proc trim_clock_skew {clock target channel} {
     for {set round 0} {$round < 30} {incr round} {
         set arrivals [register_arrivals $clock]
@@ -249,15 +259,18 @@ proc trim_clock_skew {clock target channel} {
                 foreach cell [clock_path $inst 4] { dict incr late $cell }
             }
             if {$arrival < $latest - $target} {
-                foreach cell [clock_path $inst 1] { dict incr early $cell }
+                foreach cell [clock_path $inst 2] { dict incr early $cell }
             }
         }
         set trials {}
-        foreach {side step count} [list $late 1 10 $early -1 6] {
+        foreach {side step count} [list $late 1 10 $early -1 8] {
             set ranked {}
             dict for {cell number} $side { lappend ranked [list $cell $number] }
             foreach entry [lrange [lsort -integer -decreasing -index 1 $ranked] 0 [expr {$count - 1}]] {
                 lappend trials [list [lindex $entry 0] $step]
+                if {$step == 1} {
+                    lappend trials [list [lindex $entry 0] vt]
+                }
             }
         }
         set excess [excess_of $arrivals $earliest $latest $target]
@@ -265,7 +278,7 @@ proc trim_clock_skew {clock target channel} {
         set best_excess [expr {0.99 * $excess}]
         foreach trial $trials {
             lassign $trial cell step
-            set master [sized_master $cell $step]
+            set master [expr {$step eq "vt" ? [faster_master $cell] : [sized_master $cell $step]}]
             if {$master eq ""} { continue }
             # only the registers below the cell are timed again in a trial
             set old [$cell getMaster]
