@@ -173,44 +173,6 @@ foreach inst [clock_buffers] {
     }
 }
 
-# A buffer whose loads lie mostly across a column moves to the centre of those loads, so that its one input wire
-# crosses instead of its load wires. In run 22 a level-5 buffer fed nine leaves across symbol bank 0's column, and
-# with the pins fed from their own side left on that wire, the registers behind them arrived 40 to 60 ps later at
-# the global route than by the placement estimate.
-foreach inst [clock_buffers] {
-    lassign [pin_xy [$inst findITerm Y]] x y
-    set region [column_region $x $columns]
-    set count 0
-    set by_region {}
-    foreach term [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$term isInputSignal]} {
-            incr count
-            lassign [pin_xy $term] load_x load_y
-            dict lappend by_region [column_region $load_x $columns] [list $load_x $load_y]
-        }
-    }
-    set best_region $region
-    set best_count 0
-    dict for {load_region points} $by_region {
-        if {[llength $points] > $best_count} {
-            set best_region $load_region
-            set best_count [llength $points]
-        }
-    }
-    if {$best_region == $region || 2 * $best_count <= $count} {
-        continue
-    }
-    set points [dict get $by_region $best_region]
-    set new_x [expr {int([mean [lmap point $points {lindex $point 0}]])}]
-    set new_y [expr {int([mean [lmap point $points {lindex $point 1}]])}]
-    if {[buffer_crossings $inst $new_x $columns] < [buffer_crossings $inst $x $columns]} {
-        lassign [$inst getLocation] lx ly
-        $inst setLocation [expr {$lx + $new_x - $x}] [expr {$ly + $new_y - $y}]
-        incr flipped
-        puts "clock columns: [$inst getName] moved to its loads at x [format %.1f [expr {$new_x / double($dbu)}]] um"
-    }
-}
-
 estimate_parasitics -placement
 # Candidates are the free tree's buffers: not the dedicated buffers of a memory, of port registers or of a late
 # group's tap and its repeaters, whose arrival the clock-tree stage set, and none behind a clock gate. A buffer takes
@@ -290,7 +252,9 @@ foreach term [crossing_clock_pins $columns] {
 
 # Two or more pins left across a column from one buffer get a buffer of their own on their side, fed from the net
 # that feeds the old buffer, so that one wire crosses instead of several and the new buffer stands at the old one's
-# depth.
+# depth. In run 22 a level-5 buffer fed nine leaves across symbol bank 0's column, and the registers behind them
+# arrived 40 to 60 ps later at the global route than by the placement estimate. Moving such a buffer to its loads
+# instead moved two level-3 buffers as well and left setup 40 ps short at the global route.
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split 0
 dict for {key terms} $kept_pins {
