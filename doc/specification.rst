@@ -344,9 +344,9 @@ Clock structure
 
 ``clk`` enters at the middle of the north edge and feeds a tree built along the 400 um strip. The memories have a typical-only timing view, derated by 10 % at sign-off, so the 256x256 clock-to-output of 218 ps counts as 240 ps late and 196 ps early. They need 50 ps of setup and hold at their inputs. Their clock pins are fed about 60 ps ahead of their interface registers, each through a BUFx12 of its own beside the pin (the clock pin is 25 fF), so that hold at the macro inputs is met by skew rather than by buffers. ``ring_clk`` enters on the west edge and feeds only the ring node and the ring side of the configuration transfer.
 
-The RTL has three clock gates (IFFT, selector, reporter), and the IFFT gate alone stops 9,410 registers. A single gate would need a tree of its own, seven levels deep, which arrives about 400 ps after the free-running registers. Before the tree is built, the flow therefore splits the registers of each gate into groups of at most 24 by recursive bisection of their positions, and gives every group its own ICGx3 at its centroid, with the same enable and test enable. The tree then treats the 648 gates as sinks, and gated and free registers end at the same depth. The tree is built from the two clock ports with BUFx4 to BUFx12, with the wire load of M5. The memories are taken off the tree while it is built and hung on it afterwards, a few levels above the leaf buffer nearest to them, where their clock arrives closest to 60 ps ahead of their interface registers. Where no level gives that lead, hold at the macro inputs is repaired with delay cells. Every register ends within 30 um of a leaf buffer of its own tree. A register that the tree leaves farther away is moved to the nearest leaf of the same tree within 20 um, or gets a leaf of its own beside it, fed from the net that feeds its old leaf, so that it keeps the depth of the tree.
+The RTL has three clock gates (IFFT, selector, reporter), and the IFFT gate alone stops 9,410 registers. A single gate would need a tree of its own, seven levels deep, which arrives about 400 ps after the free-running registers. Before the tree is built, the flow therefore splits the registers of each gate into groups of at most 16, each within 24 um (half perimeter), by recursive bisection of their positions, and gives every group its own ICGx5 at its centroid, with the same enable and test enable. The tree then treats the about 1,200 gates as sinks, and gated and free registers end at the same depth. The tree is built from the two clock ports with BUFx4 to BUFx12, with the wire load of M5. The memories are taken off the tree while it is built and hung on it afterwards, a few levels above the leaf buffer nearest to them, where their clock arrives closest to 60 ps ahead of their interface registers. Where no level gives that lead, hold at the macro inputs is repaired with delay cells. Every register ends within 30 um of a leaf buffer of its own tree. A register that the tree leaves farther away is moved to the nearest leaf of the same tree within 20 um, or gets a leaf of its own beside it, fed from the net that feeds its old leaf, so that it keeps the depth of the tree.
 
-A clock wire that crosses a tall memory's column can use only M6 and M7 there, where M6 carries the buses, so it is routed much longer than the straight wire that the tree is built against. Before global routing, a clock buffer beside a column moves to the side where fewer of its wires cross a column, and a clock pin fed across a column is fed instead from a buffer of the same tree on its own side with about the same arrival (within 30 um of a register, 40 um of a clock gate, 60 um of a buffer). Only the upper branches of the tree and the few taps that no buffer on their side can match still cross. After routing, the spread of each clock's register arrivals is narrowed to 95 ps where sizing its buffers and gates can do it, with the routed parasitics, before hold is repaired. The ECO's repairs are followed by a second route of the whole block. What that route leaves of setup and hold is repaired once more on the routed database, and only the nets whose pins changed are routed again, so the clock wires stay as routed.
+A clock wire that crosses a tall memory's column can use only M6 and M7 there, where M6 carries the buses, so it is routed much longer than the straight wire that the tree is built against. Before global routing, a clock buffer beside a column moves to the side where fewer of its wires cross a column, and a clock pin fed across a column is fed instead from a buffer of the same tree on its own side with about the same arrival (within 30 um of a register, 40 um of a clock gate, 60 um of a buffer). Each such buffer takes at most one new pin, and the taps that feed late leaves take none, since their arrivals were set for the loads they have. Where two or more pins of one buffer still cross, they get a buffer of their own on their side, fed from the net that feeds the old one, so that a single wire crosses. Only the upper branches of the tree and the pins that no buffer can take still cross. A clock gate whose registers arrive more than 35 ps before the mean of ``clk`` by the placement estimate gets one to three BUFx2 in front of its clock pin. After routing, the spread of each clock's register arrivals is narrowed to 95 ps where sizing its buffers and gates, and moving the late side's cells to SLVT, can do it, with the routed parasitics, before hold is repaired. The ECO's repairs are followed by a second route of the whole block. What that route leaves of setup and hold is repaired once more on the routed database, and only the nets whose pins changed are routed again, so the clock wires stay as routed.
 
 Timing plan
 -----------
