@@ -71,6 +71,14 @@ global_route -start_incremental
 read_mode func
 set_propagated_clock [all_clocks]
 repair_summary "func before"
+
+# The second route of the whole block can leave a long net over its slew limit after the ECO's repair (run 26: two
+# pins at up to 361 ps against 320 ps at SS). Case analysis holds scan_en and test_mode, and repair_design passes
+# over constant nets, so they are released for it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_summary "func after slew repair"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_summary "func after setup repair"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -163,6 +171,9 @@ if {[llength $unguided]} {
 }
 
 # every other net must keep its wire as routed
+# A few nets can lose part of their wire to the incremental global route around the new cells (run 26: one net),
+# and they are routed again with the changed nets. Losses in the thousands mean that the wires were read back
+# without the router's patches, as after an extraction in this session (run 23: 102,938 nets), and stop the stage.
 set altered {}
 dict for {name length} $wires {
     set net [$block findNet $name]
@@ -173,7 +184,17 @@ dict for {name length} $wires {
         lappend altered $name
     }
 }
-if {[llength $altered]} {
+if {[llength $altered] > 100} {
     error "repair: [llength $altered] unchanged nets lost part of their wires, for example [lrange $altered 0 4]"
 }
+foreach name $altered {
+    set net [$block findNet $name]
+    if {![llength [$net getGuides]]} {
+        error "repair: $name lost part of its wire and has no route guide"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "repair: [llength $altered] unchanged nets lost part of their wires and are routed again: [lrange $altered 0 9]"
 write_db $build_dir/10_repair_global_route.odb
