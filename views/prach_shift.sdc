@@ -41,24 +41,24 @@ set_load 5 [get_ports {ring_out_valid ring_out_data[*] scan_out[*]}]
 # port budgets from the mean clock arrival
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-# clk budgets count from the arrival at u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK, 327.4 ps at SS, 246.4 ps at TT, 200.0 ps at FF
-# ring_clk budgets count from the arrival at u_ring_node.commit_set[47]$_DFFE_PP_/CLK, 239.4 ps at SS, 178.7 ps at TT, 145.0 ps at FF
+# clk budgets count from the arrival at u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK, 336.6 ps at SS, 252.7 ps at TT, 204.8 ps at FF
+# ring_clk budgets count from the arrival at u_ring_node.beat[5]$_DFF_P_/CLK, 257.0 ps at SS, 192.4 ps at TT, 156.5 ps at FF
 
 set sc_inputs [get_ports {sc_valid sc_data[*] sc_occasion sc_polarization sc_repeat[*] sc_beam[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 400 $sc_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 $sc_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 400 [get_ports sc_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 [get_ports sc_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 400 $sc_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 $sc_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 400 [get_ports sc_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 [get_ports sc_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 550 [get_ports rpt_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 [get_ports rpt_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 550 [get_ports {rpt_valid rpt_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 [get_ports {rpt_valid rpt_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 550 [get_ports rpt_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 [get_ports rpt_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 550 [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 [get_ports {rpt_valid rpt_data[*]}]
 
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -max 4500 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -max 4500 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -max 4500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -max 4500 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # clock domain crossings
 # Requests and acknowledges pass prach_sync, and held data is sampled no earlier than two receiving edges after its
@@ -74,11 +74,11 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 2000 $core_scan_in
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 $core_scan_in
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -max 2000 $core_scan_out
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1008]$_DFF_P_/CLK}] -min 0 $core_scan_out
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_in[15]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.commit_set[47]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 2000 $core_scan_in
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 $core_scan_in
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -max 2000 $core_scan_out
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.u_stage_1.rotate.u_multiplier.sum_q[5]$_DFF_P_/CLK}] -min 0 $core_scan_out
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[15]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_node.beat[5]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[15]}]
