@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The layout is that of run 23, the layout of the mended RTL (fe243cf), whose hand-off views are committed. Its stages up to the ECO were built by ``make views`` from a clean checkout of c5283ec with an empty build folder (run 22), and the repair stage after the ECO mended its last setup and hold misses without a second route of the whole block. It is signed off: ``signoff run --release`` ended ``SIGNOFF PASS`` on it at 336c955 (run 24, release 1.3). Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 23 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 23. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 26, the layout of the RTL mended at 79b700d, whose hand-off views are committed. It was built by ``make views`` in one build folder, started from a clean checkout of 79b700d with an empty folder, with the clock-column step changed before its global-route stage (24f64f0) and the repair stage changed before that stage ran (6dfd6ca). ``signoff run --release`` ended ``SIGNOFF PASS`` on it with ``--record`` at 6dfd6ca, and its ``--release`` run (run 29) had not ended when this was written. It is not signed off as the requirements define it: the own congestion check still finds 33 horizontal and 13 vertical global-routing cells above 90 %, and no single ``make signoff`` from a clean checkout of one commit built the layout. Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 26 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 26. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -28,7 +28,7 @@ The pin edges, the ring direction and the supply pins below hold for orientation
 Pins
 ----
 
-Signal pins sit on the die edge, on M5 on the north and south edges and on M4 on the east and west edges, at least 0.096 um apart. Each pin is 0.024 um wide and 0.084 um deep, except the scan pins, which are 0.24 um deep. Positions are pin centres along the edge, from the abstract of run 23 (``views/prach.lef``). Against runs 12 and 20 only the scan pins moved, since the chains are stitched by position after placement. Bits of a bus are spread over the range of their bus and are not in bit order, so the top takes each bit from the abstract of the layout it integrates.
+Signal pins sit on the die edge, on M5 on the north and south edges and on M4 on the east and west edges, at least 0.096 um apart. Each pin is 0.024 um wide and 0.084 um deep, except the scan pins, which are 0.24 um deep. Positions are pin centres along the edge, from the abstract of run 26 (``views/prach.lef``). Against runs 12, 20 and 23 only the scan pins moved, since the chains are stitched by position after placement. Bits of a bus are spread over the range of their bus and are not in bit order, so the top takes each bit from the abstract of the layout it integrates.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Signal pins sit on the die edge, on M5 on the north and south edges and on M4 on
    * - north
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x = 5.532 to 463.308, above the ends of their chains (see Scan)
+     - x = 5.388 to 467.484, above the ends of their chains (see Scan)
    * - south
      - M5
      - ``sc_valid``, ``sc_ready``, ``sc_polarization``, ``sc_occasion``
@@ -97,19 +97,19 @@ Both clocks are buffered inside the block from their pins. No clock is generated
      - ``func``
      - ``shift``
      - Uncertainty (setup, hold)
-     - Mean arrival at the registers, run 23
+     - Mean arrival at the registers, run 26
    * - ``clk``
      - north, M5, x = 237.660
      - 1.0 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 327.5 ps at SS, 246.3 ps at TT, 199.9 ps at FF (14,957 registers, between 250.6 and 408.4 ps at SS)
+     - 336.6 ps at SS, 252.6 ps at TT, 204.9 ps at FF (14,958 registers, between 299.5 and 392.1 ps at SS)
    * - ``ring_clk``
      - west, M4, y = 54.684
      - 10 ns
      - 10 ns
      - 300 ps, 10 ps
-     - 239.3 ps at SS, 178.6 ps at TT, 145.0 ps at FF (595 registers, between 233.7 and 243.6 ps at SS)
+     - 256.9 ps at SS, 192.4 ps at TT, 156.5 ps at FF (595 registers, between 250.5 and 261.3 ps at SS)
 
 The constraints drive both clock pins from ``BUFx2_ASAP7_75t_L``. The hand-off timing models drive them ideally, so that the driver is not counted into their arcs.
 
@@ -208,9 +208,9 @@ Reference of the budgets
 
 The block's own constraints measure each budget from the clock arrival at the register nearest the mean arrival of its clock, which is chosen again on each layout. The hand-off SDC (``views/prach_func.sdc`` and ``views/prach_shift.sdc``) names that register's clock pin as ``-reference_pin`` and gives the budgets as numbers, with the pin's latency at each corner in a comment. The pin exists only in the flat netlist. A top that reads the abstract and the timing models instead takes the budgets relative to the clock at the port, as below, and must time the block with propagated clocks, since the models carry the clock latency in their arcs.
 
-Relative to the clock at the port, an input delay is the budget plus the mean arrival, and an output delay is the budget minus the mean arrival. With the mean arrivals of run 23:
+Relative to the clock at the port, an input delay is the budget plus the mean arrival, and an output delay is the budget minus the mean arrival. With the mean arrivals of run 26:
 
-.. list-table:: Budgets relative to the clock at the port, run 23
+.. list-table:: Budgets relative to the clock at the port, run 26
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -219,31 +219,31 @@ Relative to the clock at the port, an input delay is the budget plus the mean ar
      - Maximum at SS, ``shift``
      - Minimum at FF
    * - ``sc_*`` inputs, ``scan_in[14:0]`` in ``func``
-     - 727.5 ps
-     - 727.5 ps (``scan_in``: 2,327.5 ps)
-     - 199.9 ps
+     - 736.6 ps
+     - 736.6 ps (``scan_in``: 2,336.6 ps)
+     - 204.9 ps
    * - ``sc_ready``, ``scan_out[14:0]`` in ``func``
-     - 72.5 ps
-     - 72.5 ps (``scan_out``: 1,672.5 ps)
-     - -199.9 ps
+     - 63.4 ps
+     - 63.4 ps (``scan_out``: 1,663.4 ps)
+     - -204.9 ps
    * - ``rpt_ready``
-     - 877.5 ps
-     - 877.5 ps
-     - 199.9 ps
+     - 886.6 ps
+     - 886.6 ps
+     - 204.9 ps
    * - ``rpt_valid``, ``rpt_data[63:0]``
-     - 222.5 ps
-     - 222.5 ps
-     - -199.9 ps
+     - 213.4 ps
+     - 213.4 ps
+     - -204.9 ps
    * - ``ring_in_*``, ``scan_in[15]`` in ``func``
-     - 4,739.3 ps
-     - 4,739.3 ps (``scan_in[15]``: 2,239.3 ps)
-     - 145.0 ps
+     - 4,756.9 ps
+     - 4,756.9 ps (``scan_in[15]``: 2,256.9 ps)
+     - 156.5 ps
    * - ``ring_out_*``, ``scan_out[15]`` in ``func``
-     - 4,260.7 ps
-     - 4,260.7 ps (``scan_out[15]``: 1,760.7 ps)
-     - -145.0 ps
+     - 4,243.1 ps
+     - 4,243.1 ps (``scan_out[15]``: 1,743.1 ps)
+     - -156.5 ps
 
-The budgets therefore hold only if the top clocks the registers on the other side of each port at the same time as the block's mean arrival. A top tree balanced to the ``clk`` pin instead leaves the demapper 72.5 ps of the period for the ``sc_ready`` path at SS (run 23).
+The budgets therefore hold only if the top clocks the registers on the other side of each port at the same time as the block's mean arrival. A top tree balanced to the ``clk`` pin instead leaves the demapper 63.4 ps of the period for the ``sc_ready`` path at SS (run 26).
 
 Resets
 ------
@@ -309,7 +309,7 @@ The ring runs from the control fabric into the west edge of instance 1, from the
 
 Every beat leaves a node two ``ring_clk`` cycles after it arrives, so each beat crosses the chain of four in 8 cycles, and the reply to any request reaches the fabric 8 cycles after the request entered instance 1. A request sent with a hop count of 4 or more leaves instance 4 as a request, with its count reduced by 4, and gets no reply. ``ID`` reads 0x50524301 in all four instances, so an instance is told apart only by its place on the ring.
 
-Each instance takes ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` on its west edge (y = 49.9 to 54.7 um) and drives ``ring_out_*`` from its east edge (y = 37.6 to 42.2 um). A hop from one instance to the next is therefore launched by the ``ring_clk`` of one west-edge pin and captured by that of the next, and the top's skew between the two pins counts in the hop. Each side of a hop assumes that the outside takes 4.5 ns, so the budgets alone do not close a direct hop. In run 23 the ring outputs meet their budget with 4.86 ns to spare at SS, measured in ``shift``, where they are the outputs with the least slack (``ring_out_data[8]``). The ring inputs met theirs with 4.93 ns at SS in run 6, and run 23 gives no separate figure for them. The top therefore times the hop from the timing models of both instances.
+Each instance takes ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` on its west edge (y = 49.9 to 54.7 um) and drives ``ring_out_*`` from its east edge (y = 37.6 to 42.2 um). A hop from one instance to the next is therefore launched by the ``ring_clk`` of one west-edge pin and captured by that of the next, and the top's skew between the two pins counts in the hop. Each side of a hop assumes that the outside takes 4.5 ns, so the budgets alone do not close a direct hop. In run 26 the ring outputs meet their budget with 4.85 ns to spare at SS, measured in ``shift``, where they are the outputs with the least slack (``ring_out_data[39]``). The ring inputs meet theirs with 4.91 ns at SS (``ring_in_data[32]``), measured in ``shift`` on the final database and parasitics of run 26, since the reports give no separate figure for them. The top therefore times the hop from the timing models of both instances.
 
 A node in reset drops all beats, including requests and replies for the instances behind it, and its ``ring_out_valid`` falls asynchronously into ``ring_in_valid`` of the next instance, which samples it on its ``ring_clk`` without a synchronizer. To avoid a lost reply or a metastable beat at the next instance, the fabric stops sending and waits 8 ``ring_clk`` cycles after its last request before it asserts the ring reset of one instance alone.
 
@@ -333,7 +333,7 @@ Scan
      - 1
      - Both clocks at 100 MHz. All clock gates are enabled, the reset synchronizers are bypassed, and both resets are held at 1.
 
-The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 23 (``scan_chains.txt``), and the spans are the flip-flop positions at placement. ``check-scan-shift`` traced and shifted all 16 chains on the final netlist of run 23 at these lengths and passed. It does not print the polarity, so the polarity column is read from its trace, by comparing the bits shifted in with those seen at ``scan_out``.
+The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the ``clk`` registers from west to east and chain 15 the ``ring_clk`` registers. The ASAP7 scan flip-flop (SDFH) has only an inverted output, so each stage inverts, and a chain with an odd number of flip-flops gives its input back inverted. Lengths and spans below are from the stitching of run 26 (``scan_chains.txt``), and the spans are the flip-flop positions at placement. ``check-scan-shift`` traced and shifted all 16 chains on the final netlist of run 26 at these lengths and passed. It does not print the polarity, so the polarity column is read from its trace, by comparing the bits shifted in with those seen at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -350,118 +350,118 @@ The flow stitches 16 chains by position after placement. Chains 0 to 14 hold the
      - ``clk``
      - 996
      - same
-     - 1.86 to 84.67
-     - 5.532
-     - 84.060
+     - 1.86 to 85.00
+     - 5.388
+     - 84.204
    * - 1
      - ``clk``
      - 997
      - inverted
-     - 84.68 to 115.93
-     - 90.588
-     - 115.836
+     - 85.05 to 115.77
+     - 90.540
+     - 115.644
    * - 2
-     - ``clk``
-     - 996
-     - same
-     - 115.94 to 130.69
-     - 117.324
-     - 128.556
-   * - 3
      - ``clk``
      - 997
      - inverted
-     - 130.73 to 141.47
-     - 135.468
-     - 137.004
+     - 115.83 to 131.19
+     - 115.884
+     - 128.220
+   * - 3
+     - ``clk``
+     - 996
+     - same
+     - 131.20 to 141.31
+     - 132.828
+     - 138.972
    * - 4
      - ``clk``
      - 997
      - inverted
-     - 141.47 to 151.57
-     - 145.884
-     - 149.244
+     - 141.33 to 150.85
+     - 144.348
+     - 150.060
    * - 5
-     - ``clk``
-     - 996
-     - same
-     - 151.58 to 163.88
-     - 153.180
-     - 163.884
-   * - 6
      - ``clk``
      - 997
      - inverted
-     - 163.88 to 180.61
-     - 166.092
-     - 178.044
-   * - 7
+     - 150.85 to 163.54
+     - 151.740
+     - 163.260
+   * - 6
      - ``clk``
      - 996
      - same
-     - 180.63 to 199.47
-     - 181.116
+     - 163.55 to 179.71
+     - 164.220
+     - 178.044
+   * - 7
+     - ``clk``
+     - 997
+     - inverted
+     - 179.76 to 201.14
+     - 181.740
      - 199.452
    * - 8
      - ``clk``
      - 999
      - inverted
-     - 199.48 to 238.77
-     - 199.980
-     - 238.332
+     - 201.14 to 243.66
+     - 204.876
+     - 243.420
    * - 9
-     - ``clk``
-     - 997
-     - inverted
-     - 238.78 to 259.59
-     - 240.108
-     - 258.780
-   * - 10
      - ``clk``
      - 996
      - same
-     - 259.62 to 278.40
-     - 264.780
-     - 278.412
+     - 243.70 to 263.42
+     - 245.580
+     - 262.428
+   * - 10
+     - ``clk``
+     - 997
+     - inverted
+     - 263.43 to 281.47
+     - 265.164
+     - 281.484
    * - 11
      - ``clk``
      - 997
      - inverted
-     - 278.48 to 318.64
-     - 278.652
-     - 317.772
+     - 281.49 to 319.42
+     - 285.516
+     - 318.588
    * - 12
      - ``clk``
      - 996
      - same
-     - 318.66 to 382.15
-     - 320.460
-     - 379.020
+     - 319.45 to 381.04
+     - 320.748
+     - 380.748
    * - 13
      - ``clk``
      - 997
      - inverted
-     - 382.16 to 445.28
-     - 387.804
-     - 443.916
+     - 381.04 to 441.38
+     - 382.332
+     - 441.228
    * - 14
      - ``clk``
      - 997
      - inverted
-     - 445.32 to 467.64
-     - 449.676
-     - 463.308
+     - 441.39 to 467.64
+     - 443.628
+     - 467.484
    * - 15
      - ``ring_clk``
      - 593
      - inverted
-     - 186.72 to 235.96
-     - 192.060
-     - 234.396
+     - 188.91 to 243.66
+     - 193.356
+     - 243.612
 
-The chains hold 15,544 flip-flops, and the longest takes 999 shift cycles (9.99 us at 100 MHz). The eight flip-flops of the four reset synchronizers have no scan version and are on no chain. The memories are on no chain and have no built-in self-test or bypass. The ring node's registers are not fenced, so the span of chain 15 can change with each layout.
+The chains hold 15,545 flip-flops, and the longest takes 999 shift cycles (9.99 us at 100 MHz). The eight flip-flops of the four reset synchronizers have no scan version and are on no chain. The memories are on no chain and have no built-in self-test or bypass. The ring node's registers are not fenced, so the span of chain 15 can change with each layout.
 
-Shift timing meets setup with 352.4 ps at SS, on the 1 ns bound of the configuration crossing from ``u_config_sync.snapshot[104]``, and hold with 8.8 ps at FF (run 23). The least hold slack at FF is on the path from ``u_selector.u_window_1.offset_5[2]`` to ``u_selector.u_window_1.offset_6[2]``, in both modes. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist.
+Shift timing meets setup with 385.8 ps at SS, on the 1 ns bound of the configuration crossing from ``u_config_sync.snapshot[104]``, and hold with 9.1 ps at FF (run 26, sign-off). The least hold slack at FF is on the path from ``u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[210]`` to ``u_ifft.u_stage_2.commutator.lane1_shift.lane1_delay[1232]``, in both modes. The flow's own report of ``shift`` (``final_shift_hold_fast.txt``) gives less, 2.6 ps at FF from the input ``sc_data[1]`` to ``u_ingest.in_data[1]``, since it launches the input at a clock arrival of 181.5 ps and not at the 204.8 ps of the reference pin in the hand-off SDC. The shift check is a zero-delay simulation. Capture (``scan_en`` = 0 with ``test_mode`` = 1) has no constraints and has not been timed, the reset bypass has not been simulated, and no test patterns or fault coverage exist.
 
 Supply
 ------
@@ -491,7 +491,7 @@ The supply pins are the M9 straps of the block's grid. They run north-south over
      - 1.071 to 103.419
      - 7.76 + 21.6 k, k = 0 to 21 (7.76 to 461.36)
 
-Each ``VSS`` strap and the ``VDD`` strap east of it form a pair 0.64 um apart, with a pitch of 21.6 um between pairs (offset 5.4 um from the core edge in ``flow/pdn.tcl``). Below M9, the core's M6 straps have an offset of 7.02 um, and the two best banks have separate M6, M7 and M8 straps. The table agrees with ``views/prach.lef`` of run 23, whose M9 pins equal those of runs 9, 12 and 20.
+Each ``VSS`` strap and the ``VDD`` strap east of it form a pair 0.64 um apart, with a pitch of 21.6 um between pairs (offset 5.4 um from the core edge in ``flow/pdn.tcl``). Below M9, the core's M6 straps have an offset of 7.02 um, and the two best banks have separate M6, M7 and M8 straps. The table agrees with ``views/prach.lef`` of run 26, whose M9 pins equal those of runs 9, 12, 20 and 23.
 
 IR drop and power
 -----------------
@@ -504,7 +504,7 @@ The block's share of the SoC's static IR-drop limit is 2 % of the supply on each
 
    * - Figure
      - Limit
-     - Run 23
+     - Run 26
    * - Static IR drop, ``VDD``
      - 2 %
      - 0.90 % (6.33 mV) at ``u_best_bank_1``, estimate
@@ -513,11 +513,11 @@ The block's share of the SoC's static IR-drop limit is 2 % of the supply on each
      - 0.96 % (6.75 mV) at ``u_best_bank_1``, estimate
    * - Power at the workload, TT
      - recorded
-     - 70.3 mW, estimate
+     - 70.4 mW, estimate
 
 The figures are the worst point of each rail, in which the best banks reach the M9 straps through separate M6, M7 and M8 straps. Sign-off reports no breakdown by instance, so the drop at the other memories and at the standard cells is known only to lie below these figures.
 
-The workload is the bench run ``test=workload``, which sends repeats at their real period with ``rpt_ready`` held high, 205 us at 1.0 GHz. Of the 70.3 mW (run 23), 45.0 mW is in the memories, which sign-off counts at the analysis figures of 8 mW per 256x256, 5 mW per 256x128 and 1 mW per 64x28 macro (28.0 mW in all) on top of about 2.8 mW that each typical-only view gives. The clock network takes 8.6 mW, the registers 10.1 mW and the other logic 6.5 mW, and 0.9 mW of the total is leakage. Power in ``shift`` has not been measured.
+The workload is the bench run ``test=workload``, which sends repeats at their real period with ``rpt_ready`` held high, 205 us at 1.0 GHz. Of the 70.4 mW (run 26), 45.0 mW is in the memories, which sign-off counts at the analysis figures of 8 mW per 256x256, 5 mW per 256x128 and 1 mW per 64x28 macro (28.0 mW in all) on top of about 2.8 mW that each typical-only view gives. The clock network takes 8.8 mW, the registers 10.1 mW and the other logic 6.4 mW, and 0.9 mW of the total is leakage. Power in ``shift`` has not been measured.
 
 Layers over the block
 ---------------------
@@ -531,7 +531,7 @@ The six memories are the platform's ``fakeram_256x128`` (symbol banks), ``fakera
 
 This leaves open for the integrator:
 
-* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 22, whose clock tree run 23 keeps, the memories led their interface registers by 51.5 to 62.4 ps at SS when the tree was built (``cts_memories.txt``). On the final layout of run 23 the own clock-tree check gives a lead of 57.7 to 66.8 ps at SS and 28.9 to 45.2 ps at FF. No memory input has a delay cell ahead of it, and 57 inputs of ``u_profile_bank_0`` and 57 of ``u_profile_bank_1`` have one or two buffers on their nets (``clock_tree.txt``).
+* Timing of the memory paths at SS and FF, and so the block's timing models at both corners, are estimates. In run 6, hold at the inputs of ``u_profile_bank_1`` and ``u_symbol_bank_0`` rested on delay cells, since their clocks arrived 13.4 and 10.1 ps after their interface registers at FF. In run 26 the memories led their interface registers by 50.5 to 64.8 ps at SS when the tree was built (``cts_memories.txt``). On the final layout of run 26 the own clock-tree check gives a lead of 36.6 to 93.2 ps at SS and 14.9 to 57.4 ps at FF. One input of ``u_best_bank_0`` has a delay cell ahead of it, and 38 inputs of ``u_profile_bank_0`` and 39 of ``u_profile_bank_1`` have one or two buffers on their nets (``clock_tree.txt``).
 * Memory power, and the IR drop at the best banks, are estimates.
 * The GDS holds the memories as empty cells, and DRC and LVS of the block treat them as black boxes. Their layout must be merged and checked at the top.
 * No memory test is built into the block.
@@ -596,7 +596,7 @@ Each corner at which the top checks hold has an early model beside its late one.
 
 ``write_timing_model`` writes the latest clock-to-output alone. The early model is therefore made from the late one in the same session, with each clock-to-output table moved down by the difference between the latest and the earliest arrival at its port, for rise and fall apart. The hold arcs of the late model already come from the earliest data paths, so both models carry the same hold arcs, setup arcs, clock latencies, pins and capacitances. The early model keeps the late output transitions.
 
-Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready``, ``ring_in_valid``, ``sc_data[0]`` and ``ring_in_data[47]``, on ``sc_ready``, ``rpt_valid``, ``ring_out_valid``, ``rpt_data[0]`` and ``ring_out_data[47]``, and on both clock latencies, within 1 ps or 1 %. The check reads the models as the top does, so every early figure at SS and FF comes from the early model. In run 23 the early clock-to-output of ``rpt_valid`` at FF is 289.9 ps in ``prach_FF_early.lib`` and 289.6 ps on the layout, where the late model gives 375.9 ps. The results are in ``views.txt``. Note the following when using the models:
+Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready``, ``ring_in_valid``, ``sc_data[0]`` and ``ring_in_data[47]``, on ``sc_ready``, ``rpt_valid``, ``ring_out_valid``, ``rpt_data[0]`` and ``ring_out_data[47]``, and on both clock latencies, within 1 ps or 1 %. The check reads the models as the top does, so every early figure at SS and FF comes from the early model. In run 26 the early clock-to-output of ``rpt_valid`` at FF is 306.6 ps in ``prach_FF_early.lib`` and 306.2 ps on the layout, where the late model gives 362.5 ps. The results are in ``views.txt``. Note the following when using the models:
 
 * ``prach_TT.lib`` carries only the late clock-to-output, so it must not be used for hold.
 * They leave out the 5 % OCV derates, which the top applies itself.
@@ -606,8 +606,8 @@ Every model is held against the block's own timing on ``sc_valid``, ``rpt_ready`
 Not known or not yet measured
 -----------------------------
 
-* The release sign-off of run 24 passes every check. Data slew reaches 0.297 ns at SS against 0.32 ns, clock slew 29.2 ps at TT against 60 ps, and the port registers of ``clk`` lie within 28.0 ps of the mean arrival at SS against 50 ps (``u_ingest.in_tags[4]``).
-* The scan-chain polarity is not printed by ``check-scan-shift``, and for run 23 it has been read from the check's trace.
+* The full sign-off of run 26 passes every check. Data slew reaches 0.291 ns at SS against 0.32 ns, clock slew 37.1 ps at TT against 60 ps, and the port registers of ``clk`` lie within 45.8 ps of the mean arrival at SS against 50 ps (``u_correlator.u_multiplier_lane1.carry_q[13]``).
+* The scan-chain polarity is not printed by ``check-scan-shift``, and for run 26 it has been read from the check's trace.
 * The delay from each reset pin to ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` is not timed.
 * Capture in test mode is not timed, and there are no test patterns or fault coverage.
 * The ring hop between two instances, and the ``ring_clk`` skew it can take, have not been timed at the top.

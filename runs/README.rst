@@ -357,3 +357,43 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - not run
      - not recorded
      - ``23_repair.rst``
+   * - 26
+     - clean checkout of 79b700d, clock columns at 24f64f0, repair stage at 6dfd6ca; ``make views``, ``signoff run --record``
+     - sign-off, routed GDS; ``SIGNOFF PASS`` (30 passed); own congestion check missed (33 and 13 cells)
+     - +13.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,785
+     - ``26_close_resets.rst``
+   * - 27
+     - run 26's netlist, three sites of padding in global placement
+     - global route; 46 and 27 cells above 90 %, not taken further
+     - +9.1
+     - 0
+     - +5.7
+     - 0
+     - not run
+     - not recorded
+     - ``26_close_resets.rst``
+   * - 28
+     - run 22's clock tree with the clock-column changes of 80374de to 24f64f0, five variants (28a to 28e)
+     - global route only; 28e: spread 106.5 ps against 202.7 ps
+     - +7.9
+     - 0
+     - +4.1
+     - 0
+     - not run
+     - not recorded
+     - ``26_close_resets.rst``
+   * - 29
+     - 3bf8c92 on run 26's build, ``signoff run --release``
+     - sign-off, routed GDS; not ended when this table was written
+     - +13.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 14,785
+     - ``26_close_resets.rst``
