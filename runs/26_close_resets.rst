@@ -174,4 +174,4 @@ Run 29 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checko
 Not done
 --------
 
-The layout is not signed off as the requirements define it. The congestion check misses, and run 26's build was started at 79b700d and taken on at 24f64f0 and 6dfd6ca, so no single ``make signoff`` from a clean checkout of one commit built it. A clean build of the current flow to the final layout has not been run. The repair stage's wire check, changed to route up to 100 nets that lose part of their wire, has not been run again on the fault input that showed it failing. The scan-pin placement in ``flow/global_place.tcl`` is left as it is.
+The layout is not signed off as the requirements define it. The congestion check misses, and run 26's build was started at 79b700d and taken on at 24f64f0 and 6dfd6ca, so no single ``make signoff`` from a clean checkout of one commit built it. A clean build of the current flow to the final layout has not been run. The repair stage's wire check, changed to route up to 100 nets that lose part of their wire, has not been run again on the fault input that showed it failing. The scan-pin placement in ``flow/global_place.tcl`` is left as it is. The unit benches ``ring_node`` and ``config_sync`` (``tests/unit/control/run.sh``) fail to build on the current RTL and on that of release 1.3, because the ports of both units changed at fe243cf, and no CI or sign-off run builds them.
