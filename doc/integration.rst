@@ -3,7 +3,7 @@ Integration
 
 The SoC carries four instances of the hard macro ``prach``, one for each 400 MHz carrier. Each instance takes its subcarriers from the resource-element demapper on its south edge, sends its reports to beam management from its east edge, and is configured over the register ring, which enters on the west edge and leaves on the east edge. The four instances are chained on one ring. Ports, registers and report formats are in the interface document, and the block's internals in the specification.
 
-The layout is that of run 26, the layout of the RTL mended at 79b700d, whose hand-off views are committed. It was built by ``make views`` in one build folder, started from a clean checkout of 79b700d with an empty folder, with the clock-column step changed before its global-route stage (24f64f0) and the repair stage changed before that stage ran (6dfd6ca). ``signoff run --release`` ended ``SIGNOFF PASS`` on it with ``--record`` at 6dfd6ca, and its ``--release`` run (run 29) had not ended when this was written. It is not signed off as the requirements define it: the own congestion check still finds 33 horizontal and 13 vertical global-routing cells above 90 %, and no single ``make signoff`` from a clean checkout of one commit built the layout. Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 26 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 26. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
+The layout is that of run 26, the layout of the RTL mended at 79b700d, whose hand-off views are committed. It was built by ``make views`` in one build folder, started from a clean checkout of 79b700d with an empty folder, with the clock-column step changed before its global-route stage (24f64f0) and the repair stage changed before that stage ran (6dfd6ca). ``signoff run --release`` ended ``SIGNOFF PASS`` on it at 3bf8c92 (run 29, release 1.4). It is not signed off as the requirements define it: the own congestion check still finds 33 horizontal and 13 vertical global-routing cells above 90 %, and no single ``make signoff`` from a clean checkout of one commit built the layout. Its tall memories stand in columns without rows, and its clock tree gives every register a near leaf of its own tree. Figures named run 26 are from that run: its flow, its views, its whole sign-off run and its own checks. A figure that names an older run has not been measured again on run 26. Clock latency, IR drop, power and pin positions can change with the next layout. Figures that rest on the memories' typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------

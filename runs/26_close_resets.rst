@@ -167,9 +167,15 @@ The four-state check passed as well, and every self-test rejected its fault. Con
 Release
 -------
 
-Run 29 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checkout of 3bf8c92, which commits run 26's views and recorded figures and removes the pending row of the clock-tree check, with run 26's build folder::
+Run 29 is ``signoff run signoff/prach.toml --release -j 12`` from a clean checkout of 3bf8c92, which commits run 26's views and recorded figures and removes the pending row of the clock-tree check, with run 26's build folder (45 minutes, with CI on a clean checkout of 3bf8c92 and an empty HOME running beside it, which passed in 1,198 s)::
 
-    (not ended when this record was written)
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  gatesim      24 of 24 items passed, 1240 s
+    PASS  routing      6 of 6 items passed, 2324 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prach: 31 passed; not applicable: frozen, antenna, levels
+
+It is tagged ``v1.4``. By the requirements' definition it is still not signed off (below).
 
 Not done
 --------

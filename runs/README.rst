@@ -389,7 +389,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - ``26_close_resets.rst``
    * - 29
      - 3bf8c92 on run 26's build, ``signoff run --release``
-     - sign-off, routed GDS; not ended when this table was written
+     - sign-off, routed GDS; ``SIGNOFF PASS`` (31 passed, release 1.4)
      - +13.1
      - 0
      - +9.1
