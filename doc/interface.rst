@@ -322,7 +322,11 @@ Configuration registers are staged in the ring node. A write changes only the st
 
 A correlation completes in the cycle in which the last word of its profile is written. ``CORRELATION_CYCLES`` divided by ``CORRELATION_GAPS`` is the mean correlation period, which is 128 at two IFFT lanes.
 
-The status registers 0x10 to 0x13 are copies of core counters. The core sends all four as one snapshot, and a new snapshot follows as soon as the previous one has been taken, so a read returns values at most about 1 us old. While the core is in reset, they keep the last snapshot from before it. Two reads can come from different snapshots. While the ring node is in reset and until the first snapshot taken after it arrives, they read 0. The ring node drops the first snapshot that arrives after its reset, because the core can have taken that one before the reset ended.
+The status registers 0x10 to 0x13 are copies of core counters. The core sends all four as one snapshot, and a new snapshot follows as soon as the previous one has been taken, so a read returns values at most about 1 us old. Two reads can come from different snapshots.
+
+A core reset stops the snapshots. A snapshot that the core took before ``rst_n`` fell can still arrive in the first three ``ring_clk`` cycles of the reset. From then on the registers keep their values until the first snapshot that the core takes after the reset arrives. The core takes it no earlier than 64 ``clk`` cycles after the reset ends, and it holds the counters restarted from 0, so no snapshot taken before the reset arrives after it.
+
+While the ring node is in reset and until the first snapshot taken after it arrives, the registers read 0. The ring node drops the first snapshot that arrives after its reset, because the core can have taken that one before the reset ended. When both resets are held at the same time, the counters therefore read 0 after them until the core has counted work done since its reset.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
