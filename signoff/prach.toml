@@ -141,6 +141,18 @@ name = "ring_out_valid_reset_gate"
 patch = "tests/faults/ring_out_valid_reset_gate.patch"
 fails = "bench"
 
+# a status request raised without a loaded snapshot lets a snapshot from before a core reset reach the ring after it
+[[fault]]
+name = "status_request_unloaded"
+patch = "tests/faults/status_request_unloaded.patch"
+fails = "bench"
+
+# report_start kept through a core reset starts a report of the old sweep after it, and the reset clear is lost
+[[fault]]
+name = "report_start_kept_in_reset"
+patch = "tests/faults/report_start_kept_in_reset.patch"
+fails = "bench"
+
 # a request level taken into clk by one flip-flop can go metastable in the handshake logic
 [[fault]]
 name = "config_request_single_stage"

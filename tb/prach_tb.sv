@@ -8,7 +8,7 @@ module prach_tb;
     localparam int MAX_RECORDS = 64;
     localparam int MAX_BLOCKS = 64;
     localparam int MAX_REPORTS = 4096;
-    localparam int MAX_SENT = 256;
+    localparam int MAX_SENT = 1024;
     localparam int MAX_COMMITS = 512;
     localparam int REPEAT_CYCLES = 8333;
     localparam logic [31:0] NONE = 32'hFFFFFFFF;
@@ -392,12 +392,15 @@ module prach_tb;
         ring_cycle++;
     end
 
-    // whether the node sampled each beat while rst_n was low
+    // whether the node sampled each beat while rst_n was low, and when
     bit in_core_reset [0:4095];
+    realtime ring_sampled [0:4095];
 
     always @(posedge ring_clk)
-        if (ring_in_valid)
+        if (ring_in_valid) begin
             in_core_reset[presented_seq] = !rst_n;
+            ring_sampled[presented_seq] = $realtime;
+        end
 
     // ring driver
     always @(posedge ring_clk) begin
@@ -953,15 +956,20 @@ module prach_tb;
         core_reset_rise();
     endtask
 
+    realtime core_fall_time;
+    realtime core_rise_time;
+
     function automatic void core_reset_fall();
         source_abort = 1;
         rst_n = 0;
+        core_fall_time = $realtime;
         forget_core();
         known_commit = commits - 1;
     endfunction
 
     function automatic void core_reset_rise();
         rst_n = 1;
+        core_rise_time = $realtime;
         source_abort = 0;
         first_pending = -1;
         release_now = 1;
@@ -991,6 +999,40 @@ module prach_tb;
         logic [11:0] seq;
         for (int k = 0; k < count; k++)
             ring_send({READ, 4'h0, STATUS, 32'h0}, seq);
+    endtask
+
+    // back-to-back reads of the four status registers for the given time, which must all show zero counters
+    // reads sampled at the first two ring edges after ring_rst_n rises can be dropped
+    task automatic zero_status_poll(input realtime span, input string when);
+        logic [11:0] reads [$];
+        realtime begin_time = $realtime;
+        int answered = 0;
+        for (int n = 0; $realtime < begin_time + span; ) begin
+            logic [11:0] seq;
+            if (ring_queue.size() < 2) begin
+                ring_send({READ, 4'h0, 8'(STATUS + n % 4), 32'h0}, seq);
+                reads.push_back(seq);
+                n++;
+            end
+            @(posedge ring_clk);
+        end
+        foreach (reads[n]) begin
+            logic [31:0] value;
+            for (int k = 0; k < 4000 && ring_state[reads[n]] == 0; k++)
+                @(posedge ring_clk);
+            if (ring_state[reads[n]] == 0)
+                fail($sformatf("%s: no reply to status read %0d", when, n));
+            if (ring_state[reads[n]] != 1)
+                continue;
+            value = ring_reply[reads[n]][31:0];
+            if (n % 4 == 0 ? value[31:16] != 0 : value != 0)
+                fail($sformatf("%s: register %h reads %h at %0d ns after the poll began (%s), no beat was sent since both resets",
+                               when, STATUS + n % 4, value, int'(ring_sampled[reads[n]] - begin_time),
+                               in_core_reset[reads[n]] ? "rst_n low" : "rst_n high"));
+            answered++;
+        end
+        if (answered < reads.size() - 2)
+            fail($sformatf("%s: only %0d of %0d status reads answered", when, answered, reads.size()));
     endtask
 
     task automatic ring_reset(input int cycles);
@@ -1039,7 +1081,9 @@ module prach_tb;
 
     // start
 
+    // rst_n is released from about 30 ns before to 40 ns after ring_rst_n, depending on the seed
     task automatic start();
+        int hold = 8 + (seed * 29) % 72;
         rst_n = 1;
         ring_rst_n = 1;
         #(clk_period * 0.3);
@@ -1048,7 +1092,7 @@ module prach_tb;
                 rst_n = 0;
                 #0.001;
                 judge = 1;
-                #(clk_period * 8);
+                #(clk_period * hold);
                 rst_n = 1;
             end
             begin
@@ -1059,6 +1103,7 @@ module prach_tb;
                 log_commit(0);
                 #(ring_period * 4);
                 ring_rst_n = 1;
+                zero_status_poll(2000, "power-up");
             end
         join
         wait_ring(4);
@@ -1369,6 +1414,89 @@ module prach_tb;
         wait_reports();
     endtask
 
+    // status copies across a core reset in correlation traffic
+    // record 1 correlates from the end of its repeat 1 on, and rst_n falls the given number of cycles after
+    // that, with the four status registers read in turn from then until 2 us after the release
+    localparam int STATUS_TRIALS = 150;
+
+    task automatic status_reset_trial(input int trial, input int offset);
+        logic [11:0] reads [$];
+        logic [31:0] held [0:3];
+        bit known [0:3];
+        bit fresh [0:3];
+        bit polling = 0;
+        bit cut;
+        int hold = 100 + 10 * (trial % 6);
+        for (int address = 0; address < 4; address++) begin
+            known[address] = 0;
+            fresh[address] = 0;
+        end
+        fork
+            send_record(1, cut);
+            begin
+                while (entry_now != 2)
+                    @(posedge clk);
+                polling = 1;
+                wait_clk(offset);
+                #(clk_period * 0.5);
+                core_reset_now(hold);
+                wait_clk(2000);
+                polling = 0;
+            end
+            begin
+                int n = 0;
+                while (!polling)
+                    @(posedge ring_clk);
+                while (polling) begin
+                    logic [11:0] seq;
+                    if (ring_queue.size() < 2) begin
+                        ring_send({READ, 4'h0, 8'(STATUS + n % 4), 32'h0}, seq);
+                        reads.push_back(seq);
+                        n++;
+                    end
+                    @(posedge ring_clk);
+                end
+            end
+        join
+        release_now = 0;
+
+        // the value read from the fourth ring edge of the reset on holds until a snapshot taken after the
+        // reset replaces it, and that one counts nothing, since no beat was sent after the reset
+        foreach (reads[n]) begin
+            int address = n % 4;
+            logic [31:0] value;
+            realtime sampled;
+            ring_wait_reply(reads[n], value);
+            sampled = ring_sampled[reads[n]];
+            if (!known[address]) begin
+                if (in_core_reset[reads[n]] && sampled > core_fall_time + 3 * ring_period) begin
+                    held[address] = value;
+                    known[address] = 1;
+                end
+                continue;
+            end
+            if (!fresh[address] && value == held[address])
+                continue;
+            if (address == 0 ? value[31:16] != 0 : value != 0)
+                fail($sformatf("trial %0d: register %h reads %h, sampled %0d ns after rst_n fell and %0d ns after it rose, which is neither %h as read in the reset nor a snapshot taken after it (no beat sent since)",
+                               trial, STATUS + address, value, int'(sampled - core_fall_time), int'(sampled - core_rise_time),
+                               held[address]));
+            if (!fresh[address] && sampled < core_rise_time + 64 * clk_period - ring_period)
+                fail($sformatf("trial %0d: register %h changes from %h to %h in a read sampled %0d ns after rst_n rose, before the core can take a snapshot",
+                               trial, STATUS + address, held[address], value, int'(sampled - core_rise_time)));
+            fresh[address] = 1;
+        end
+        for (int address = 0; address < 4; address++) begin
+            if (!known[address])
+                fail($sformatf("bench: trial %0d read register %h at no ring edge of the core reset after the third", trial, STATUS + address));
+            if (!fresh[address] && (address == 0 ? held[0][31:16] != 0 : held[address] != 0))
+                fail($sformatf("trial %0d: register %h still reads %h from before the core reset 2 us after it ended",
+                               trial, STATUS + address, held[address]));
+        end
+        if (held[1] == 0)
+            fail($sformatf("bench: trial %0d counted no correlation before the core reset", trial));
+    endtask
+
     task automatic test_core_reset();
         int tag;
         bit cut;
@@ -1376,52 +1504,68 @@ module prach_tb;
         ready_mode = READY_RANDOM;
         next_large = 0;
         next_small = header[4];
+        configure(1);
 
         // a detection left in the best banks must not reach the next sweep
-        for (int n = 0; n < 2; n++) begin
-            configure(5);
-            hold_at_entry = 3;
-            fork
-                send_record(next_large, cut);
-                begin
-                    while (entry_now != 3)
-                        @(posedge clk);
-                    wait_clk(6000);
-                    hold_at_entry = -1;
-                    while (entry_beats < 100 + 300 * n)
-                        @(posedge clk);
-                    core_reset(8 + 40 * n);
-                end
-            join
-            next_large++;
-            large_sweep();
-            wait_reports();
-        end
+        if (begin_case("best_banks"))
+            for (int n = 0; n < 2; n++) begin
+                configure(5);
+                hold_at_entry = 3;
+                fork
+                    send_record(next_large, cut);
+                    begin
+                        while (entry_now != 3)
+                            @(posedge clk);
+                        wait_clk(6000);
+                        hold_at_entry = -1;
+                        while (entry_beats < 100 + 300 * n)
+                            @(posedge clk);
+                        core_reset(8 + 40 * n);
+                    end
+                join
+                next_large++;
+                large_sweep();
+                wait_reports();
+            end
 
-        configure(1);
-        small_sweep();
-        wait_reports();
-        core_reset_in_traffic();
-        core_reset_in_traffic();
+        if (begin_case("in_traffic")) begin
+            configure(1);
+            small_sweep();
+            wait_reports();
+            core_reset_in_traffic();
+            core_reset_in_traffic();
+        end
 
         // staged writes without a commit do not reach the core
-        for (int writes = 1; writes <= 2; writes++) begin
-            stage(1 + writes, writes - 1);
-            core_reset(8);
-            small_sweep();
-            wait_reports();
-        end
+        if (begin_case("staged_writes"))
+            for (int writes = 1; writes <= 2; writes++) begin
+                stage(1 + writes, writes - 1);
+                core_reset(8);
+                small_sweep();
+                wait_reports();
+            end
 
         // a commit followed by a core reset at each step of its transfer
-        for (int step = 0; step < 12; step++) begin
-            wait_idle_transfer();
-            stage(1 + step % 4, step % 3);
-            commit_sampled(tag);
-            wait_clk(step * 8 + $urandom_range(7));
-            core_reset(8);
-            small_sweep();
+        if (begin_case("transfer_steps"))
+            for (int step = 0; step < 12; step++) begin
+                wait_idle_transfer();
+                stage(1 + step % 4, step % 3);
+                commit_sampled(tag);
+                wait_clk(step * 8 + $urandom_range(7));
+                core_reset(8);
+                small_sweep();
+                wait_reports();
+            end
+
+        if (begin_case("status_in_reset")) begin
+            ready_mode = READY_HIGH;
+            configure(5);
+            for (int trial = 0; trial < STATUS_TRIALS; trial++)
+                status_reset_trial(trial, 400 + 3 * trial);
+            send_record(1, cut);
             wait_reports();
         end
+        case_name = "";
         ready_mode = READY_HIGH;
         check_status(0);
     endtask
@@ -1829,8 +1973,135 @@ module prach_tb;
         wait_ring(4);
     endtask
 
+    // both resets held together after a sweep, ring_rst_n for 6 ring cycles and rst_n released lead cycles
+    // of clk after it (before it when negative)
+    task automatic both_resets_trial(input int trial, input int lead);
+        bit cut;
+        configure(trial % 4 + 1);
+        send_record(0, cut);
+        if (cut)
+            fail("record cut off");
+        wait_reports();
+        wait_clk((trial * 37) % 500);
+        #(clk_period * 0.5);
+        fork
+            core_reset_now(int'(6 * ring_period / clk_period) + lead);
+            begin
+                ring_reset_now(6);
+                zero_status_poll(3000, $sformatf("trial %0d, rst_n released %0d cycles after ring_rst_n", trial, lead));
+            end
+        join
+        release_now = 0;
+        wait_core_tag(0);
+        known_commit = commits - 1;
+    endtask
+
+    // a core reset at each cycle around the start of a report
+    // record 0 is sent to an idle core with rpt_ready high, so that its first report word follows its last beat
+    // after the same number of cycles every time, and the reset falls in the middle of a cycle
+    localparam int REPORT_LEAD = 300;
+    localparam int REPORT_LAG = 4;
+    localparam int READY_BOUND = 2000;
+
+    bit reports_barred = 0;
+    int barred_trial;
+
+    always @(posedge clk)
+        if (judge && rst_n && !finished && reports_barred) begin
+            if (rpt_valid === 1'b1)
+                fail($sformatf("report %h offered after the core reset of trial %0d, before a new sweep was sent",
+                               rpt_data, barred_trial));
+            if (sc_valid && sc_ready)
+                reports_barred = 0;
+        end
+
+    // returns at drive time after the edge that takes the last beat
+    task automatic idle_sweep(output longint last);
+        bit cut;
+        wait_reports();
+        wait_clk(100);
+        send_record(0, cut);
+        if (cut)
+            fail("record cut off");
+        last = cycle;
+    endtask
+
+    task automatic first_word(input int trial, input longint last, output longint delay);
+        while (rpt_valid !== 1'b1 && cycle - last < 20000) begin
+            @(posedge clk);
+            #(drive);
+        end
+        if (rpt_valid !== 1'b1)
+            fail($sformatf("trial %0d: no report word within 20000 cycles of the last beat", trial));
+        delay = cycle - last;
+    endtask
+
+    task automatic report_start_trial(input int trial, input int lead, input longint delay, inout longint after_delay);
+        longint last;
+        longint seen;
+        longint since;
+        idle_sweep(last);
+        forever begin
+            if (cycle < last + delay && rpt_valid !== 1'b0)
+                fail($sformatf("trial %0d: first report word %0d cycles after the last beat, %0d in the first trial",
+                               trial, cycle - last, delay));
+            if (cycle == last + delay && rpt_valid !== 1'b1)
+                fail($sformatf("trial %0d: no report word %0d cycles after the last beat, as in the first trial", trial, delay));
+            if (cycle >= last + delay - lead)
+                break;
+            @(posedge clk);
+            #(drive);
+        end
+        #(clk_period * 0.5 - drive);
+        barred_trial = trial;
+        reports_barred = 1;
+        core_reset_now(8 + trial % 5);
+        since = cycle;
+        while (sc_ready !== 1'b1 && cycle - since < READY_BOUND)
+            @(posedge clk);
+        if (sc_ready !== 1'b1)
+            fail($sformatf("trial %0d: sc_ready still low %0d cycles after the core reset", trial, READY_BOUND));
+        release_now = 0;
+        idle_sweep(last);
+        first_word(trial, last, seen);
+        if (after_delay < 0)
+            after_delay = seen;
+        else if (seen != after_delay)
+            fail($sformatf("trial %0d: the sweep after the reset reports %0d cycles after its last beat, %0d after the first reset",
+                           trial, seen, after_delay));
+    endtask
+
+    task automatic report_start();
+        longint delay;
+        longint after_delay = -1;
+        int trial = 0;
+        configure(1);
+        ready_mode = READY_HIGH;
+        for (int step = 0; step <= REPORT_LEAD + REPORT_LAG; step++) begin
+            longint last;
+            longint seen;
+            if (step % 100 == 0) begin
+                idle_sweep(last);
+                first_word(trial, last, seen);
+                if (step == 0)
+                    delay = seen;
+                else if (seen != delay)
+                    fail($sformatf("trial %0d: first report word %0d cycles after the last beat, %0d in the first trial",
+                                   trial, seen, delay));
+                trial++;
+            end
+            // leads from 1 to REPORT_LEAD, then 0 and the lags
+            report_start_trial(trial, step < REPORT_LEAD ? step + 1 : REPORT_LEAD - step, delay, after_delay);
+            trial++;
+        end
+        wait_reports();
+        $display("report start: %0d trials, first word %0d cycles after the last beat, %0d after a reset",
+                 trial, delay, after_delay);
+    endtask
+
     localparam int RESET_TRIALS = 16;
     localparam int IDLE_TRIALS = 4;
+    localparam int BOTH_TRIALS = 20;
 
     task automatic test_after_reset();
         pace = PACE_FULL;
@@ -1847,6 +2118,11 @@ module prach_tb;
         if (begin_case("double_core_reset"))
             for (int trial = 0; trial <= 120; trial++)
                 double_reset_trial(trial, trial);
+        if (begin_case("both_resets_status"))
+            for (int trial = 0; trial < BOTH_TRIALS; trial++)
+                both_resets_trial(trial, -40 + 10 * trial);
+        if (begin_case("report_start"))
+            report_start();
         case_name = "";
         check_status(0);
     endtask
@@ -1880,7 +2156,9 @@ module prach_tb;
 
         case (test)
             "workload": limit_ns = 400000;
-            "ring_reset", "after_reset": limit_ns = 600000;
+            "ring_reset": limit_ns = 600000;
+            "core_reset": limit_ns = 1500000;
+            "after_reset": limit_ns = 3000000;
             default: limit_ns = 300000;
         endcase
         idle_source();
