@@ -1103,9 +1103,9 @@ module prach_tb;
                 log_commit(0);
                 #(ring_period * 4);
                 ring_rst_n = 1;
-                zero_status_poll(2000, "power-up");
             end
         join
+        zero_status_poll(2000, "power-up");
         wait_ring(4);
         wait_core_tag(0);
         known_commit = 0;
