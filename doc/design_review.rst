@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The best banks were cleared only by the reporter. From an all-ones start every entry is valid with metric 65,535, so no detection replaces one and the first sweep reports 128 false preambles. A core reset or an abandoned sweep leaves stale entries for the next sweep.
      - serious
      - A clear pass writes every entry invalid after each core reset, with ``sc_ready`` low, and for every abandoned sweep.
-     - ``gatesim`` of run 5: every bench run passes on the synthesized and the final netlist from three random starts and from all ones. ``test=core_reset``: core reset mid-sweep after a detection, then a sweep with no preamble that gives only the two end-of-occasion reports. ``test=malformed``: a truncated sweep followed by a clean one.
+     - ``gatesim`` of run 5: every bench run passes on the synthesized and the final netlist from three random starts and from all ones. ``test=core_reset``: core reset mid-sweep after a detection, then a sweep with no preamble that gives only the two end-of-occasion reports. ``test=malformed``: a truncated sweep followed by a clean one. Case ``report_start`` of ``test=after_reset``: a core reset in each cycle from 300 cycles before to 4 after a sweep's first report word, after which no report may be offered before the next sweep, ``sc_ready`` must rise within 2,000 cycles and the next sweep must report exactly.
    * - R3
      - Configuration copied between sweeps never reaches the core with back-to-back sweeps, or lands between the repeats of one sweep and mixes roots or window sizes.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A one-way toggle crossing gives a reset of one domain alone an outcome that depends on the parity of earlier writes, and nothing holds the copied data stable.
      - serious
      - Four-phase request and acknowledge over a snapshot held from request to acknowledge, idle in the reset state of both sides.
-     - ``test=core_reset`` and ``test=ring_reset``: each reset alone after odd and even numbers of writes and in each phase of a transfer, checking the configuration in force through the next sweep's reports. Unit bench ``config_sync``.
+     - ``test=core_reset`` and ``test=ring_reset``: each reset alone after odd and even numbers of writes and in each phase of a transfer, checking the configuration in force through the next sweep's reports. Cases ``status_in_reset`` of ``test=core_reset`` and ``both_resets_status`` of ``test=after_reset``: the status registers polled across a core reset at 150 points of correlation traffic and across both resets held together. Unit bench ``config_sync``.
    * - R5
      - With synchronous resets, ``sc_ready``, ``rpt_valid`` and ``ring_out_valid`` stay high until the first edge after a reset is asserted, so a transfer completes into logic in reset.
      - serious

@@ -192,7 +192,7 @@ There is no generated or divided clock. The only crossings are between the ring 
 
 * Configuration. A four-phase handshake (request from the ring node, acknowledge from the core) over the ring node's snapshot, which is held from request to acknowledge. The idle state, request and acknowledge both low, is the reset state of both sides. The core acknowledges each request it sees through its synchronizer once, and copies the snapshot then unless it is still waiting for the answer to its ask. The snapshot carries a bit that marks a transfer started after the ring node saw the ask.
 * Configuration request. 64 cycles after a core reset ends, the core raises a level that asks the ring node for a transfer, and drops it when it copies the answer. The answer is a marked transfer whose request the core sees rise after the ask. The wait covers the ring side's view of the old ask (at most three ``ring_clk`` cycles after ``rst_n`` falls) and the request of a transfer started in that time (two more), with the minimum reset of 8 cycles counted in.
-* Status. The same four-phase handshake in the other direction, over a snapshot of the four status counters held by the core. The ring node acknowledges the first request after its own reset without copying, because that snapshot can be older than the reset.
+* Status. The same four-phase handshake in the other direction, over a snapshot of the four status counters held by the core. The core raises a request only with a snapshot loaded, and after a core reset it loads the first one no earlier than 64 cycles after the reset ends, so the ring node never copies a snapshot from before a core reset after that reset. The ring node acknowledges the first request after its own reset without copying, because that snapshot can be older than the reset.
 
 Each control signal crosses through ``prach_sync``. Held data crosses without a synchronizer and is sampled only while its request is seen high, so it is stable for at least two cycles of the receiving clock before it is used. The data paths are bounded to one ``clk`` period in the constraints.
 

@@ -397,3 +397,13 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 14,785
      - ``26_close_resets.rst``
+   * - 30
+     - 132aa8e, no layout on the machine; ``make ci`` and ``signoff run --only faults`` and ``--only gatesim``
+     - bench, coverage, mutants, faults and gate-level simulation of the synthesized netlist; both new faults caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``30_reset_faults.rst``
