@@ -62,7 +62,7 @@ The first failing lines::
     BENCH FAIL case both_resets_status: trial 4, rst_n released 0 cycles after ring_rst_n: register 00000010 reads 00010112 at 86 ns after the poll began (rst_n high), no beat was sent since both resets
     BENCH FAIL case report_start: report 1220013008000048 offered after the core reset of trial 10, before a new sweep was sent
 
-``status_in_reset`` catches the first fault in 9 of its 150 trials, and ``both_resets_status`` in the 16 trials where ``rst_n`` is released at or after ``ring_rst_n``. ``report_start`` catches the second in trial 10 alone, where ``sc_ready`` also stays low. Both fail at the same trial at seeds 1, 3, 5, 8, 11, 17, 23 and 31. On the RTL all twelve runs pass in 12.3 s (``core_reset`` 3.4 s, ``after_reset`` 4.1 s, against 0.4 s and 1.5 s before), and also at seeds 1, 3, 5, 8, 11, 12, 17, 20, 23 and 31.
+``status_in_reset`` catches the first fault in 9 of its 150 trials, and ``both_resets_status`` in the 16 trials where ``rst_n`` is released at or after ``ring_rst_n``. ``report_start`` catches the second in trial 10 alone, where ``sc_ready`` also stays low. With the bench of 132aa8e, ``core_reset`` and ``after_reset`` fail on the first fault, and ``after_reset`` on the second, with the same lines at seeds 1, 3, 5, 8, 11, 12, 17, 20, 23 and 31, and both runs pass on the RTL at those seeds. The seed moved none of the failing trials. It sets the length of the power-up reset, but the trials of these cases take their offsets from the trial number, and the phase of ``ring_clk`` is never applied (see below). On the RTL all twelve runs pass in 12.3 s (``core_reset`` 3.4 s, ``after_reset`` 4.1 s, against 0.4 s and 1.5 s before).
 
 Sign-off runs on this checkout (no layout was built on this machine):
 
