@@ -66,6 +66,7 @@ The first failing lines::
 
 Sign-off runs on this checkout (no layout was built on this machine):
 
+* ``.ci/run`` on a clean clone of 10c12e5 with an empty ``HOME`` passed in 955 s. The commits after it change only this record.
 * ``make ci`` at 132aa8e: ``signoff run --only lock,design,bench,mutants,coverage`` ended ``SIGNOFF PARTIAL`` with 5 passed. Bench 16 of 16, 15.5 s of RTL simulation. Coverage 99.85 % of lines and 99.33 % of branches. Mutants 29 of 30 and 18 of 20, with survivors 22, 97 and 99 as before. The flow through global placement, its checks and ``signoff run --early`` passed.
 * The same at c631e71 failed in coverage: Verilator's split of long functions (``--output-split-cfuncs 1000``, used by the line-coverage build) lost the join variable of the ``fork`` in the bench's power-up, and the C++ did not compile. At 132aa8e the poll runs after that ``fork``.
 * ``signoff run --only faults`` at 132aa8e: both new faults caught by the bench, as were the three port-gate faults, ``flipped_memory`` and ``combiner_saturation``. ``config_request_single_stage`` could not run, since its crossings check needs the final layout (``crossings does not run without the fault either``).
